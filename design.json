@@ -1,0 +1,35 @@
+{
+  "top": "aspp_head",
+  "files": [
+    "rtl/aspp_pkg.sv",
+    "rtl/aspp_clock_gate.sv",
+    "rtl/aspp_sync.sv",
+    "rtl/aspp_reset_sync.sv",
+    "rtl/aspp_sram_256x128.sv",
+    "rtl/aspp_sram_256x256.sv",
+    "rtl/aspp_sram_64x256.sv",
+    "rtl/aspp_head.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "aspp_head_tb",
+    "files": ["tb/models/fakeram_256x128.v", "tb/models/fakeram7_256x256.v", "tb/models/fakeram7_64x256.v", "tb/aspp_head_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/aspp_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_256x256", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/aspp_head.sdc"]},
+  "goal": {"figure": "pixel_cycles", "claimed": 384},
+  "lineage": {"kind": "own", "documents": []}
+}

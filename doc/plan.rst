@@ -1,0 +1,151 @@
+Plan of the ASPP head
+=====================
+
+The ASPP head is the atrous spatial pyramid pooling stage of a surround-view segmentation SoC. Four fisheye
+cameras share it frame by frame. It reads an encoder map of up to 64 x 40 pixels with 32 INT8 channels, runs three
+dilated depthwise 3 x 3 branches (rates 6, 12 and 18), a 1 x 1 branch and a pooling branch, projects the 256
+branch channels to 64, requantizes, and upsamples the result 4x with bilinear interpolation. It is built in ASAP7
+for 1.41 GHz (709 ps) at SS, 0.63 V, 100 C. Ports and registers are in the interface page.
+
+Arithmetic
+----------
+
+All values are two's complement integers. The result of every operation below is exact, before the stated
+rounding and saturation. ``sat8`` clamps to -128..127 and ``sat24`` to -2^23..2^23-1. ``>>>`` is an arithmetic
+shift right.
+
+Requantization of a sum ``s`` with multiplier ``m`` (16 bits, unsigned) and shift ``sh`` (5 bits)::
+
+    requant(s, m, sh) = sat8((s * m + round) >>> sh),  round = 2^(sh-1) if sh > 0, else 0
+
+Input ``x[y][x][c]``, channels c = 0..31. Outside the map (x < 0, x >= W, y < 0 or y >= H) ``x`` is 0.
+
+Depthwise branches k = 0, 1, 2 at rates r = 6, 12, 18. Tap j = 0..8 has dy = j div 3 - 1 and dx = j mod 3 - 1::
+
+    d[k][c] = requant(dw_bias[k][c] + sum_j wdw[k][j][c] * x[y + r*dy][x + r*dx][c], dw_mult[k][c], dw_shift[k][c])
+
+Branch layers b = 0..3, output channels o = 0..63, inputs a[0] = x (the centre pixel), a[1..3] = d[0..2]::
+
+    z[b][o] = requant(bias[b][o] + sum_{i<32} w[b][o][i] * a[b][i], mult[b][o], shift[b][o])
+    u[64b + o] = z[b][o]
+
+Projection, with ``pv`` the pooled vector in force for the frame (see "Pooled vectors")::
+
+    p[o] = requant(pbias[o] + pv[o] + sum_{n<256} wp[o][n] * u[n], pmult[o], pshift[o])
+
+Pooling, over the W x H pixels of the frame as normalized by the input side (padding pixels count as 0)::
+
+    sum[c]  = sum over all pixels of x[c]
+    mean[c] = sat8((sum[c] * POOL_RECIP + 2^15) >>> 16)
+    pv'[o]  = sat24(qbias[o] + sum_{c<32} wq[o][c] * mean[c])
+
+``pv'`` becomes the pooled vector of the next frame of the same camera.
+
+Bilinear upsampling by 4 with half-pixel centres and edge clamp. Output column X = 4i + j takes two source
+columns with weights in eighths, and rows alike:
+
+===  ==========================  ==========================
+j    first column, weight        second column, weight
+===  ==========================  ==========================
+0    i - 1, 3                    i, 5
+1    i - 1, 1                    i, 7
+2    i, 7                        i + 1, 1
+3    i, 5                        i + 1, 3
+===  ==========================  ==========================
+
+Source indices are clamped to 0..W-1 (rows to 0..H-1). For each channel::
+
+    out[Y][X][c] = (sum_{a,b} wy[a] * wx[b] * p[ry[a]][rx[b]][c] + 32) >>> 6
+
+The result always lies in -128..127.
+
+Widths that follow: a column accumulator holds at most 256 products of 2^14, so 24 bits never overflow. The
+requantizer's sum ``s`` fits in 26 bits and its product in 42 bits. Channel sums for pooling fit in 20 bits.
+
+Weight memory map
+-----------------
+
+Four banks of 256 words of 256 bits. Byte k of a word is bits 8k+7 to 8k. A parameter record is 64 bits: bias in
+bits 23:0 (signed), multiplier in bits 39:24, shift in bits 44:40, bits 63:45 ignored. Record slot s of a word is
+bits 64s+63 to 64s.
+
+Array weights (addresses 0 to 191 of every bank). With C = COLUMNS and G = 64 / C groups per layer, the array
+schedule of one pixel has 48G cycles:
+
+- branch b, group g, step q (0..3): cycle t = (bG + g) * 4 + q
+- projection group g, step q (0..31): cycle t = 16G + 32g + q
+
+In cycle t column c computes output channel o = gC + c from inputs 8q to 8q+7 of its layer. Its eight weights form
+record n = tC + c, byte k holding the weight of input 8q+k. Record n lies in word w = n div 4, bytes 8(n mod 4) to
+8(n mod 4)+7, and word w lies in bank w mod 4 at address w div 4. At C = 8 the array reads banks 0 and 1 in even
+cycles and banks 2 and 3 in odd cycles, always at address t div 2.
+
+Other contents:
+
+==========  ==========  ==============================================================================
+Banks       Addresses   Contents
+==========  ==========  ==============================================================================
+0, 1        192..223    branch parameters: e = 64b + o at address 192 + e div 8, bank (e div 4) mod 2, slot e mod 4
+0, 1        224..255    pooling weights: output o at address 224 + o div 2, bank o mod 2, byte c = wq[o][c]
+2           192..218    depthwise weights: (k, j) at address 192 + 9k + j, byte c = wdw[k][j][c]
+2, 3        224..231    projection parameters: o at address 224 + o div 8, bank 2 + (o div 4) mod 2, slot o mod 4
+3           192..215    depthwise parameters: e = 32k + c at address 192 + e div 4, slot e mod 4
+3           232..247    pooling biases: record of o at address 232 + o div 4, slot o mod 4, bias field only
+==========  ==========  ==============================================================================
+
+The rest is unused and never read. Reads other than the array's use banks that the array does not read in that
+cycle, so the array never waits for the memory.
+
+Line buffer
+-----------
+
+Twenty SRAMs of 256 x 128 hold 40 row slots of 64 pixels in two channel halves (h = 0 for channels 0..15, h = 1
+for 16..31). Half h of pixel x of slot s is in SRAM 10h + (s mod 10) at address 64 (s div 10) + x, so both halves
+of a beat are written in one cycle. Rows take slots in rotation, counted across frames. A slot is freed when no
+later centre row of its frame needs it (row y is last needed by centre row y + 18, or by the frame's last row).
+
+The tap fetcher reads one word a cycle. For each pixel it reads, for each rate k, tap j and half h, the word of
+row y + r dy and column x + r dx, and supplies a zero word without a read outside the map. A pixel is fetched once
+the rows up to min(y + 18, H - 1) of its frame are complete.
+
+Array schedule
+--------------
+
+The array processes pixels in input order across frames, with the static schedule above: the four branch
+layers, then the projection of the same pixel, then the branches of the next pixel with no gap. The depthwise unit
+works on the next pixel while the array works on the current one, into a double-buffered activation store (the
+centre pixel and the three depthwise results). At C = 8 a pixel takes 384 cycles, and a 64 x 40 map 983,040 cycles
+(0.697 ms at 709 ps). In steady state, with input ahead and the output ready, the array is busy every cycle,
+across frame and camera boundaries too.
+
+The array waits at a pixel boundary when the next pixel's activations are not ready, when the row store has no
+free SRAM for a new row, or at a frame's first pixel until the pooled-vector rule below allows it.
+
+Pooled vectors
+--------------
+
+The pooled-vector SRAM (64 x 256) holds 4 cameras x 2 buffers x 64 values of 32 bits (``pv`` sign-extended from
+24 bits), eight values a word: camera m, buffer f, outputs 8v..8v+7 at address 16m + 8f + v, value 8v+i in bits
+32i+31 to 32i.
+
+- Each camera has a buffer pointer and a valid bit, both cleared by the core reset.
+- A frame's first pixel enters the array only after the previous frame of its camera (since reset) has written
+  its vector. In that cycle the frame latches its camera's pointer and valid bit. A frame whose latched valid bit
+  is 0 uses a zero vector.
+- Channel sums are taken as pixels enter the line buffer. At the frame's last pixel they become the frame's means,
+  which the pooling unit holds until that frame's vector is written. A frame's last pixel is not accepted while the
+  pooling unit holds the means of an earlier frame.
+- The pooling layer of a frame starts only after the frame has latched its pointer. It writes its vector into the
+  buffer that the frame did not latch, then points the camera's pointer there and sets its valid bit.
+
+No deadlock follows: a frame's pooling waits only for its own first pixel to enter the array, which waits only for
+frames ahead of it.
+
+Row store and upsampler
+-----------------------
+
+The projected rows go to three SRAMs of 256 x 128 in rotation, counted across frames. Channels 16k..16k+15 of
+projected pixel x are at address 4x + k, so two projection groups of eight channels form one word. Once projected
+row i is complete, the upsampler emits output rows 4i - 2 to 4i + 1 (rows 0 and 1 after row 0); after the frame's
+last row it also emits rows 4H - 2 and 4H - 1. A row's SRAM is freed once the output rows that use it are sent.
+Each output beat needs two words from each of two SRAMs.

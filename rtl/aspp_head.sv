@@ -1,0 +1,354 @@
+// Atrous spatial pyramid pooling head, shared by four cameras frame by frame.
+module aspp_head #(
+  parameter int COLUMNS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+
+  input  logic [255:0] s_axis_tdata,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+  input  logic [2:0]   s_axis_tuser,
+
+  output logic [127:0] m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic [2:0]   m_axis_tuser,
+
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [31:0]  apb_pwdata,
+  input  logic [3:0]   apb_pstrb,
+  input  logic [2:0]   apb_pprot,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [16:0]  scan_in,
+  output logic [16:0]  scan_out
+);
+
+  import aspp_pkg::*;
+
+  // RESETS
+  logic core_reset;
+  logic apb_reset;
+
+  aspp_reset_sync u_core_reset_sync (
+    .clock      (clk),
+    .reset_n_in (rst_n),
+    .test_mode  (test_mode),
+    .reset      (core_reset)
+  );
+
+  aspp_reset_sync u_apb_reset_sync (
+    .clock      (pclk),
+    .reset_n_in (presetn),
+    .test_mode  (test_mode),
+    .reset      (apb_reset)
+  );
+
+  // SCAN
+  // Chains are stitched after placement; until then each chain is a bypass
+  assign scan_out = scan_in & {17{test_mode}};
+
+  // APB CROSSING AND REGISTERS
+  logic         request_valid;
+  logic         request_write;
+  logic [11:0]  request_address;
+  logic [31:0]  request_write_data;
+  logic [3:0]   request_strobe;
+  logic         response_valid;
+  logic [31:0]  response_read_data;
+  logic         response_error;
+
+  logic         enable;
+  logic [6:0]   map_width;
+  logic [5:0]   map_height;
+  logic [15:0]  pool_recip;
+  logic         error_short_row;
+  logic         error_long_row;
+  logic         error_dropped;
+  logic         error_early_start;
+  logic         frame_started;
+  logic         frame_done;
+  logic         frame_open;
+  logic         input_busy;
+  logic         depthwise_busy;
+  logic         sequencer_busy;
+  logic         pool_busy;
+  logic         output_busy;
+
+  logic         window_write;
+  logic         window_read;
+  logic [1:0]   window_bank;
+  logic [7:0]   window_address;
+  logic [255:0] window_write_data;
+  logic         window_read_valid;
+  logic [255:0] window_read_data;
+
+  aspp_apb_bridge u_apb_bridge (
+    .pclk               (pclk),
+    .apb_reset          (apb_reset),
+    .apb_paddr          (apb_paddr),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_pwdata         (apb_pwdata),
+    .apb_pstrb          (apb_pstrb),
+    .apb_pprot          (apb_pprot),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr),
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .request_valid      (request_valid),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_write_data (request_write_data),
+    .request_strobe     (request_strobe),
+    .response_valid     (response_valid),
+    .response_read_data (response_read_data),
+    .response_error     (response_error)
+  );
+
+  aspp_regs #(
+    .COLUMNS (COLUMNS)
+  ) u_regs (
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .request_valid      (request_valid),
+    .request_write      (request_write),
+    .request_address    (request_address),
+    .request_write_data (request_write_data),
+    .request_strobe     (request_strobe),
+    .response_valid     (response_valid),
+    .response_read_data (response_read_data),
+    .response_error     (response_error),
+    .enable             (enable),
+    .map_width          (map_width),
+    .map_height         (map_height),
+    .pool_recip         (pool_recip),
+    .error_short_row    (error_short_row),
+    .error_long_row     (error_long_row),
+    .error_dropped      (error_dropped),
+    .error_early_start  (error_early_start),
+    .frame_started      (frame_started),
+    .frame_done         (frame_done),
+    .frame_open         (frame_open),
+    .array_busy         (input_busy | depthwise_busy | sequencer_busy | pool_busy),
+    .output_busy        (output_busy),
+    .window_write       (window_write),
+    .window_read        (window_read),
+    .window_bank        (window_bank),
+    .window_address     (window_address),
+    .window_write_data  (window_write_data),
+    .window_read_valid  (window_read_valid),
+    .window_read_data   (window_read_data)
+  );
+
+  // BETWEEN INPUT AND ARRAY SIDES
+  logic         dw_slot;
+  logic         dw_read;
+  logic         dw_bank3;
+  logic [7:0]   dw_address;
+  logic [255:0] dw_data;
+  logic         act_ready;
+  pixel_info_t  act_info;
+  logic         act_start;
+  logic [3:0]   act_index;
+  logic [63:0]  act_data;
+  logic         act_release;
+  logic         sums_valid;
+  logic [639:0] sums;
+  logic [15:0]  sums_recip;
+  logic         sums_ready;
+
+  // INPUT SIDE
+  // INPUT_SECTION_BEGIN
+  logic         in_valid;
+  logic         in_ready;
+  logic [255:0] in_data;
+  logic         in_last;
+  logic [2:0]   in_user;
+
+  aspp_axis_in u_axis_in (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .out_valid     (in_valid),
+    .out_ready     (in_ready),
+    .out_data      (in_data),
+    .out_last      (in_last),
+    .out_user      (in_user)
+  );
+
+  logic         write_request;
+  logic [5:0]   write_slot;
+  logic [5:0]   write_x;
+  logic [255:0] write_data;
+  logic         write_grant;
+  logic [6:0]   rows_written;
+  logic [6:0]   rows_released;
+  logic         frame_push;
+  logic [6:0]   frame_push_row;
+  logic [1:0]   frame_push_camera;
+  logic [6:0]   frame_push_width;
+  logic [5:0]   frame_push_height;
+  logic         frame_retired;
+
+  aspp_line_writer u_line_writer (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .in_valid          (in_valid),
+    .in_ready          (in_ready),
+    .in_data           (in_data),
+    .in_last           (in_last),
+    .in_user           (in_user),
+    .enable            (enable),
+    .map_width         (map_width),
+    .map_height        (map_height),
+    .pool_recip        (pool_recip),
+    .error_short_row   (error_short_row),
+    .error_long_row    (error_long_row),
+    .error_dropped     (error_dropped),
+    .error_early_start (error_early_start),
+    .frame_started     (frame_started),
+    .frame_open        (frame_open),
+    .input_busy        (input_busy),
+    .write_request     (write_request),
+    .write_slot        (write_slot),
+    .write_x           (write_x),
+    .write_data        (write_data),
+    .write_grant       (write_grant),
+    .rows_written      (rows_written),
+    .rows_released     (rows_released),
+    .frame_push        (frame_push),
+    .frame_push_row    (frame_push_row),
+    .frame_push_camera (frame_push_camera),
+    .frame_push_width  (frame_push_width),
+    .frame_push_height (frame_push_height),
+    .frame_retired     (frame_retired),
+    .sums_valid        (sums_valid),
+    .sums              (sums),
+    .sums_recip        (sums_recip),
+    .sums_ready        (sums_ready)
+  );
+
+  logic         read_enable;
+  logic [5:0]   read_slot;
+  logic [5:0]   read_x;
+  logic         read_half;
+  logic [127:0] read_data;
+
+  aspp_line_buffer u_line_buffer (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .test_enable   (scan_en),
+    .write_request (write_request),
+    .write_slot    (write_slot),
+    .write_x       (write_x),
+    .write_data    (write_data),
+    .write_grant   (write_grant),
+    .read_enable   (read_enable),
+    .read_slot     (read_slot),
+    .read_x        (read_x),
+    .read_half     (read_half),
+    .read_data     (read_data)
+  );
+
+  logic         tap_valid;
+  logic         tap_zero;
+  logic [1:0]   tap_rate;
+  logic [3:0]   tap_index;
+  logic         tap_half;
+  logic         tap_first;
+  logic         tap_last;
+  pixel_info_t  tap_info;
+  logic         tap_advance;
+
+  aspp_tap_fetcher u_tap_fetcher (
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .frame_push        (frame_push),
+    .frame_push_row    (frame_push_row),
+    .frame_push_camera (frame_push_camera),
+    .frame_push_width  (frame_push_width),
+    .frame_push_height (frame_push_height),
+    .frame_retired     (frame_retired),
+    .rows_written      (rows_written),
+    .rows_released     (rows_released),
+    .read_enable       (read_enable),
+    .read_slot         (read_slot),
+    .read_x            (read_x),
+    .read_half         (read_half),
+    .tap_valid         (tap_valid),
+    .tap_zero          (tap_zero),
+    .tap_rate          (tap_rate),
+    .tap_index         (tap_index),
+    .tap_half          (tap_half),
+    .tap_first         (tap_first),
+    .tap_last          (tap_last),
+    .tap_info          (tap_info),
+    .tap_advance       (tap_advance)
+  );
+
+
+  aspp_depthwise u_depthwise (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .test_enable    (scan_en),
+    .read_data      (read_data),
+    .tap_valid      (tap_valid),
+    .tap_zero       (tap_zero),
+    .tap_rate       (tap_rate),
+    .tap_index      (tap_index),
+    .tap_half       (tap_half),
+    .tap_first      (tap_first),
+    .tap_last       (tap_last),
+    .tap_info       (tap_info),
+    .tap_advance    (tap_advance),
+    .dw_slot        (dw_slot),
+    .dw_read        (dw_read),
+    .dw_bank3       (dw_bank3),
+    .dw_address     (dw_address),
+    .dw_data        (dw_data),
+    .act_ready      (act_ready),
+    .act_info       (act_info),
+    .act_start      (act_start),
+    .act_index      (act_index),
+    .act_data       (act_data),
+    .act_release    (act_release),
+    .depthwise_busy (depthwise_busy)
+  );
+
+  // INPUT_SECTION_END
+
+  // ARRAY SIDE
+  logic         row_free;
+  logic         row_start;
+  logic         row_write;
+  logic [1:0]   row_write_block;
+  logic [127:0] row_write_data;
+  pixel_info_t  row_write_info;
+
+  // ARRAY_SECTION_BEGIN
+  // ARRAY_SECTION_END
+
+  // OUTPUT SIDE
+  // OUTPUT_SECTION_BEGIN
+  // OUTPUT_SECTION_END
+
+endmodule

@@ -1,0 +1,20 @@
+// Two-stage synchronizer for level signals from another clock domain.
+module aspp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] stage_first;
+  logic [WIDTH-1:0] stage_second;
+
+  always_ff @(posedge clock) begin
+    stage_first <= data_in;
+    stage_second <= stage_first;
+  end
+
+  assign data_out = stage_second;
+
+endmodule
