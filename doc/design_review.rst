@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who read only the requirements
+and the plan. A second set of cases was raised later from a reading of the plan. Each row below gives the failing
+case, its severity, the fix, and the bench run or flow run that covers it. Bench runs are named by their
+plusargs (``+test=NAME``). The state column says what has been run so far; the run records are in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 20 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - Back-to-back frames of one camera with 21 rows or fewer: the second frame latched the pooled-vector buffer
+       after its own vector was written, and used it.
+     - high
+     - Per-camera pointer and valid bit; a frame latches them when its first pixel enters the array, after the
+       previous frame of its camera has written its vector; it writes its own vector only after its latch, into the
+       other buffer.
+     - ``sizes`` (8x8 and 1x1 back to back, first frame after reset), ``pooling``, ``workload``
+     - open
+   * - Registers behind a closed clock gate missed the synchronous core reset (upsampler gated mid-frame).
+     - high
+     - Every functional clock gate is held open while its domain's reset is asserted.
+     - ``reset_core`` (reset while the output side idles, then a checked frame); gate-level runs from random
+       starts in sign-off
+     - open
+   * - COLUMNS values that do not divide 64 miss the map time (336 cycles a pixel at 10 against 307).
+     - high
+     - COLUMNS is used only at 2, 4 or 8; the throughput goal stays 3,072 / COLUMNS.
+     - ``workload`` (FIGURE pixel_cycles against the specification's goal of 384)
+     - open
+   * - The early SRAM clock does not cover the SRAMs' 50 ps hold at FF.
+     - medium
+     - SRAM clock pins on a balanced subtree of their own; hold buffers budgeted in size and channels; hold
+       repaired with a margin; offsets measured at SS and FF.
+     - first clock-tree run's offset and skew report; sign-off hold at FF in both modes
+     - open
+   * - TREADY, TVALID and PREADY completed a transfer on the reset edge.
+     - medium
+     - The three handshake outputs are ANDed with their domain's synchronized reset, which is a register, so no
+       transfer completes once the reset has taken effect.
+     - ``reset_core``, ``reset_apb``
+     - open
+   * - The pooled vector overflowed the 24-bit accumulator.
+     - medium
+     - The pooled vector is added in the requantizer's bias adder (26-bit sum), never in the accumulator.
+     - ``pooling`` (extreme pooled values and weights)
+     - open
+   * - The size rule counted synthesized cells against a placed target.
+     - medium
+     - COLUMNS is chosen on the placed count; the locked cell count is a ceiling only.
+     - trial synthesis and placement counts in ``runs/``
+     - open
+   * - Core sized from Liberty areas instead of LEF footprints.
+     - low
+     - Core sized from the LEF footprints (45,031 um2) and the tap cells.
+     - the floorplan check script on the placed design
+     - open
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 20 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - An asynchronously asserted reset drives clock-gate enables, synchronous resets and port gates, and can
+       emit a runt clock pulse into a weight SRAM or corrupt another word during a write.
+     - high
+     - Both resets assert and release through a two-stage synchronizer on their own clock; the minimum reset
+       length counts the synchronizer and the gate's latch.
+     - ``reset_core``, ``reset_sweep``; the reset crossing in sign-off
+     - open
+   * - With small maps the next frame's sums overwrite the means that the pooling layer still reads.
+     - high
+     - A frame's last pixel is not accepted while the pooling unit holds the means of an earlier frame.
+     - ``pooling`` (three quick 8x8 frames of one camera)
+     - open
+   * - A frame latched its pointer before the wait that should protect it.
+     - high
+     - The latch happens when the frame's first pixel enters the array, which is after the wait.
+     - ``pooling`` (source pauses before the last beat)
+     - open
+   * - After a truncated frame the datapath never became idle, so weights could not be reloaded.
+     - medium
+     - Clearing CTRL.ENABLE completes the open frame with zeros at once and delivers its output; later beats are
+       dropped with TREADY high.
+     - ``malformed`` (ENABLE cleared in mid-frame)
+     - open
+   * - The TREADY budget left out the clock insertion delay.
+     - medium
+     - Port budgets count from the mean clock arrival; the input registers sit at the west edge on an early
+       branch of the tree; insertion and skew at the port registers are measured after the tree.
+     - the clock-tree run's port-register report; sign-off port budgets
+     - open
