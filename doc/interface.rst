@@ -70,12 +70,26 @@ frame start inside a frame      the open frame is completed with zero pixels fir
                                 new frame starts with this beat
 ==============================  =============================================================  ==============
 
+Where the cases meet, they are counted as follows.
+
+- The beats after the W-th of a row, up to its tlast, count as one LONG_ROW, not as DROPPED.
+- The last row of a frame closes the frame at its W-th beat, so the beats after it count as DROPPED, one each,
+  and no LONG_ROW is counted.
+- A frame start inside a partly received row, or inside the tail of a long row, counts as EARLY_START only.
+- ``s_axis_tuser[0]`` is always a frame start, also while a frame is open.
+- A frame-start beat that carries tlast in a map wider than one pixel ends row 0 there, which counts as SHORT_ROW.
+- A frame that is completed early with zero pixels still gives its pooled vector, which becomes its camera's
+  next vector.
+- A missing tlast on a row's W-th beat makes the next row a long-row tail, so that row is dropped and the frame
+  ends one row short, padded with zeros when the next frame start arrives.
+
 A row is counted as long once, when its tlast arrives. A frame is complete after H rows. The beat that
 completes the H-th row closes the frame even without ``tlast``; a ``tlast`` that is missing on that beat is not an
 error. After a short row the next beat starts the next row. Every frame start gives exactly one output frame.
 
-``s_axis_tready`` is low while the line buffer has no free row slot, while the pooling unit still holds the
-previous frame's channel means (see "Pooled vectors" in the plan), and while the core is in reset. It is driven by a register ANDed with the synchronized
+``s_axis_tready`` is low while the line buffer has no free row slot, before a frame's last pixel while the
+pooling unit still holds the channel means of an earlier frame (see "Pooled vectors" in the plan), while two
+frames are in the line buffer and a beat would open a third, and while the core is in reset. It is driven by a register ANDed with the synchronized
 core reset.
 
 Output stream
@@ -107,7 +121,7 @@ Offset  Name         Access  Fields
 0x004   CTRL         RW      0 ENABLE (reset 0)
 0x008   STATUS       RO      0 IDLE, 1 FRAME_OPEN, 2 ARRAY_BUSY, 3 OUTPUT_BUSY
 0x00C   MAP_SIZE     RW      6:0 WIDTH (1 to 64, reset 64), 21:16 HEIGHT (1 to 40, reset 40)
-0x010   POOL_RECIP   RW      15:0 reciprocal of W x H for the mean (reset 0x001A, 65536 / 2560 rounded)
+0x010   POOL_RECIP   RW      15:0 65536 / (W x H) rounded, 0xFFFF for a 1 x 1 map (reset 0x001A)
 0x014   ERROR        RW1C    0 SHORT_ROW, 1 LONG_ROW, 2 DROPPED, 3 EARLY_START, sticky
 0x018   FRAMES_IN    RO      15:0 frames started, wraps
 0x01C   FRAMES_OUT   RO      15:0 output frames completed, wraps

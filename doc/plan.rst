@@ -149,3 +149,82 @@ projected pixel x are at address 4x + k, so two projection groups of eight chann
 row i is complete, the upsampler emits output rows 4i - 2 to 4i + 1 (rows 0 and 1 after row 0); after the frame's
 last row it also emits rows 4H - 2 and 4H - 1. A row's SRAM is freed once the output rows that use it are sent.
 Each output beat needs two words from each of two SRAMs.
+
+Units
+-----
+
+=================  ==================  ==========================================================================
+Instance           Module              Job
+=================  ==================  ==========================================================================
+u_axis_in          aspp_axis_in        two-entry skid buffer with a registered TREADY
+u_line_writer      aspp_line_writer    frame normalization, row slots in rotation, channel sums for pooling
+u_line_buffer      aspp_line_buffer    20 SRAMs of 256 x 128, bank select and tap register
+u_tap_fetcher      aspp_tap_fetcher    54 taps a pixel, zeros outside the map without a read
+u_depthwise        aspp_depthwise      16 MAC lanes, 96 accumulators, requantization, activation store
+u_sequencer        aspp_sequencer      static array schedule, weight and activation addresses
+u_weight_mem       aspp_weight_mem     4 SRAMs of 256 x 256, array reads and the other readers
+u_dot_array        aspp_dot_array      COLUMNS columns (``u_column[c]``) of eight MACs and a 24-bit accumulator
+u_requant          aspp_requant        bias, pooled vector, multiplier, rounding shift, saturation
+u_branch_buffer    aspp_branch_buffer  256 INT8 branch outputs, the projection's input
+u_pool             aspp_pool           means, pooling layer, SRAM of 64 x 256 with the pooled vectors
+u_row_store        aspp_row_store      3 SRAMs of 256 x 128 holding projected rows in rotation
+u_upsampler        aspp_upsampler      bilinear 4x
+u_axis_out         aspp_axis_out       two-entry skid buffer, TLAST and TUSER
+u_apb_bridge       aspp_apb_bridge     APB4 slave on ``pclk``, request and acknowledge handshake to the core
+u_regs             aspp_regs           registers and the weight window, in the core domain
+=================  ==================  ==========================================================================
+
+SRAMs, clock gates and synchronizers stand behind wrappers (``aspp_sram_*``, ``aspp_clock_gate``, ``aspp_sync``,
+``aspp_reset_sync``). The kit's SRAM models give read data in the cycle after a read and X after an idle cycle,
+so every read is captured in that cycle. ``fakeram7_64x256`` ships no model, and the others OR a write into the
+old word, so we use our own models of all three for simulation.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 709 ps and ``pclk`` at 10 ns, asynchronous to each other. In scan shift both run at 10 ns.
+The only crossing is the APB bridge. Its request and acknowledge levels pass through two-stage synchronizers, and
+the address, data and strobes are held in ``pclk`` registers while the core reads them. The core's reset state
+crosses to ``pclk`` through a synchronizer too.
+
+Each reset passes a two-stage synchronizer of plain flops on its own clock, so it asserts and releases on a clock
+edge. Every register has a synchronous reset, every functional clock gate is held open while its domain is in
+reset, and TREADY, TVALID and PREADY are ANDed with the synchronized reset. ``test_mode`` takes the reset pins
+straight to the logic, so scan controls them.
+
+We chose a synchronized assertion over the usual asynchronous one because the reset also drives clock-gate
+enables and the port gates. An asynchronous assertion could change a gate enable while the gate's latch closes
+and send a runt pulse into a weight SRAM, or reset some address bits of a weight write a cycle before its write
+enable. The price is that the reset takes effect two edges after the pin falls and needs a running clock.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, and 21 ps of setup uncertainty comes off each.
+
+=========================  ==========  =====================================================================
+Path                       Budget      Plan
+=========================  ==========  =====================================================================
+input stream to registers  249 ps      skid-buffer registers within about 30 um of the west pins
+TREADY                     249 ps      a register through the reset AND gate only
+output stream              389 ps      registers at the east edge, TREADY registered too
+tap read                   709 ps      240 ps SRAM clock to output (typical view with 10% derate), registered
+                                       one-hot select, four gates, about 150 um of buffered wire
+24-bit accumulate          709 ps      multiply, adder tree and accumulate in separate stages
+APB                        5 ns        no concern
+=========================  ==========  =====================================================================
+
+Throughput
+----------
+
+At 8 columns a pixel takes 384 cycles and a 64 x 40 map 983,040 cycles, or 0.697 ms at 709 ps. The depthwise unit
+needs 54 tap cycles and 24 parameter reads a pixel, and the pooling layer 256 cycles a frame, so neither limits
+the array. The upsampler needs 64 beats a pixel at two cycles a beat, a third of the array's time.
+
+Test
+----
+
+Full scan uses SDFH flops. We swap the flops after the floorplan and stitch 16 chains on ``clk`` and one on
+``pclk`` by location after global placement. No chain ends on a synchronizer's first stage. ``scan_en`` drives the
+clock gates' test enables and gets a buffer tree. Scan outputs are ANDed with ``test_mode``, so they are constant
+in functional mode.
