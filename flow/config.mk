@@ -1,0 +1,53 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = aspp_head
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/aspp_head.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/aspp_head.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# LIBRARIES
+export MACRO_NAMES = fakeram_256x128 fakeram7_256x256 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export LIB_FILES += $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
+
+# FLOORPLAN
+# The core holds 62% of cells, taps and macro footprints at a width of 1.4 times its height.
+# First synthesis: 13,500 um2 of cells and about 150 um2 of taps beside 45,031 um2 of macro
+# footprints give 94,650 um2, so a core of 364.0 x 260.0 um. Both sides are rounded up to the
+# site (0.054 um) and the row (0.27 um), and the die adds a 1.08 um margin for the pins.
+export CORE_AREA = 1.08 1.08 365.068 261.09
+export DIE_AREA = 0 0 366.148 262.17
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 20
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
