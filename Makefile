@@ -1,0 +1,83 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD = $(PROJECT_ROOT)/build
+STAMPS = $(BUILD)/stamps
+THREADS = 8
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD = openroad
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SDC = $(PROJECT_ROOT)/constraints/aspp_head.sdc
+CONFIG = $(PROJECT_ROOT)/flow/config.mk
+
+include $(PROJECT_ROOT)/tools/tools.mk
+
+# SOURCES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))' 2>/dev/null)
+RTL_PATHS = $(abspath $(RTL_FILES))
+
+# LAYOUT FLOW
+RESULTS = $(BUILD)/flow/results/asap7/aspp_head/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD)/flow \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(LAYOUT_ARGS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+FLOORPLAN_INPUTS = $(CONFIG) $(PROJECT_ROOT)/tools/tools.mk $(SDC) \
+	$(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
+PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_setup.tcl cts_repair.tcl)
+
+# Runs the recipe only when the content of the inputs differs from that of the last run
+define when_changed
+	@mkdir -p $(STAMPS)
+	@hash=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
+		echo "$(notdir $@): inputs unchanged"; \
+	else \
+		rm -f $@ && $(2) && echo $$hash > $@; \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final bumps check-floorplan picture FORCE
+
+synth: $(STAMPS)/synth
+floorplan: $(STAMPS)/floorplan
+place: $(STAMPS)/place
+cts: $(STAMPS)/cts
+route: $(STAMPS)/route
+final: $(STAMPS)/final
+
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
+	@mkdir -p $(BUILD)/synth
+	$(call when_changed,$(RTL_PATHS) $(SDC) $(SYNTHESIS_SCRIPT),$(call synthesize,$(BUILD)/synth/aspp_head.v,$(BUILD)/synth,$(RTL_PATHS)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; false; })
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call when_changed,$< $(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan 2_floorplan.odb.def)
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call when_changed,$< $(PLACE_INPUTS),$(ORFS) do-place 3_place.odb.def)
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call when_changed,$< $(CTS_INPUTS),$(ORFS) do-cts)
+
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call when_changed,$<,$(ORFS) do-route)
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call when_changed,$<,$(ORFS) do-finish)
+
+# POWER SOURCES
+bumps: $(STAMPS)/floorplan
+	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(PROJECT_ROOT)/signoff/bumps.toml $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/bumps.tcl
+
+# CHECKS
+check-floorplan:
+	STAGE=floorplan DEF=$(RESULTS)/2_floorplan.odb.def CONFIG=$(CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+	STAGE=placed DEF=$(RESULTS)/3_place.odb.def CONFIG=$(CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# PICTURES
+picture:
+	DEF=$(RESULTS)/3_place.odb.def PNG=$(BUILD)/flow/placed.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
+
+FORCE:
