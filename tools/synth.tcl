@@ -30,6 +30,10 @@ read_rtl -top aspp_head {*}$sources
 link_design
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Synthesis cuts paths only at the pin that a case analysis holds, so the reset pins' test-mode
+# bypass, which test_mode holds off in every timed mode, would still set the pace here
+set_false_path -from [get_ports {rst_n presetn}]
+
 # Clock gates stay, the ones that are always open in some build too
 set_dont_touch [get_cells -hierarchical *u_cell]
 
