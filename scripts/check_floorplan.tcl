@@ -104,6 +104,7 @@ if {[dict size $found] != 28} {
     fail "[dict size $found] of the 28 SRAMs found"
 }
 
+set before $failures
 foreach {side order orientations} [list north $north_order {MY R0} south $south_order {R180 MX}] {
     set previous_right -1.0
     set index 0
@@ -135,7 +136,9 @@ foreach {side order orientations} [list north $north_order {MY R0} south $south_
         incr index
     }
 }
-pass "macro rows, order and orientations checked"
+if {$failures == $before} {
+    pass "macro rows, order and orientations as planned"
+}
 
 # KEEP-OUTS
 # No standard cell comes within 1 um of an SRAM, and the pin channels carry soft blockages
