@@ -22,11 +22,12 @@ export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 
 # FLOORPLAN
 # The core holds 62% of cells, taps and macro footprints at a width of 1.4 times its height.
-# First synthesis: 13,500 um2 of cells and about 150 um2 of taps beside 45,031 um2 of macro
-# footprints give 94,650 um2, so a core of 364.0 x 260.0 um. Both sides are rounded up to the
-# site (0.054 um) and the row (0.27 um), and the die adds a 1.08 um margin for the pins.
-export CORE_AREA = 1.08 1.08 365.068 261.09
-export DIE_AREA = 0 0 366.148 262.17
+# First synthesis: 13,480 um2 of cells, beside 45,031 um2 of macro footprints and about 11,900
+# taps of 0.029 um2 (347 um2), gives 94,932 um2, so a core of 364.56 x 260.40 um. The sides are
+# rounded up to the site (0.054 um) and the row (0.27 um), which leaves 62.0%, and the die adds a
+# 1.08 um margin for the pins.
+export CORE_AREA = 1.08 1.08 365.688 261.63
+export DIE_AREA = 0 0 366.768 262.71
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl

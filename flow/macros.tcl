@@ -63,7 +63,7 @@ foreach {pairs orientations side} [list $north_pairs {MY R0} north $south_pairs 
             } else {
                 set y $core_bottom
             }
-            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
             $inst setPlacementStatus FIRM
             if {$orientation eq [lindex $orientations 0]} {
                 set channel_left [expr {$x + $width}]
