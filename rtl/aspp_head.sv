@@ -349,6 +349,102 @@ module aspp_head #(
 
   // OUTPUT SIDE
   // OUTPUT_SECTION_BEGIN
+  logic         row_done;
+  logic [1:0]   row_done_slot;
+  logic [1:0]   row_done_camera;
+  logic [6:0]   row_done_width;
+  logic [5:0]   row_done_height;
+  logic [5:0]   row_done_y;
+  logic [1:0]   row_release;
+  logic [2:0]   row_read_top;
+  logic [2:0]   row_read_bottom;
+  logic [7:0]   row_read_address;
+  logic [127:0] row_top_data;
+  logic [127:0] row_bottom_data;
+  logic         row_store_busy;
+
+  aspp_row_store u_row_store (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .test_enable     (scan_en),
+    .row_free        (row_free),
+    .row_start       (row_start),
+    .row_write       (row_write),
+    .row_write_block (row_write_block),
+    .row_write_data  (row_write_data),
+    .row_write_info  (row_write_info),
+    .row_done        (row_done),
+    .row_done_slot   (row_done_slot),
+    .row_done_camera (row_done_camera),
+    .row_done_width  (row_done_width),
+    .row_done_height (row_done_height),
+    .row_done_y      (row_done_y),
+    .row_release     (row_release),
+    .read_top        (row_read_top),
+    .read_bottom     (row_read_bottom),
+    .read_address    (row_read_address),
+    .top_data        (row_top_data),
+    .bottom_data     (row_bottom_data),
+    .row_store_busy  (row_store_busy)
+  );
+
+  logic         upsampled_valid;
+  logic [127:0] upsampled_data;
+  logic         upsampled_last;
+  logic [2:0]   upsampled_user;
+  logic         upsampled_frame_last;
+  logic         upsampled_ready;
+  logic [1:0]   output_held;
+  logic         upsampler_busy;
+
+  aspp_upsampler u_upsampler (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .test_enable     (scan_en),
+    .row_done        (row_done),
+    .row_done_slot   (row_done_slot),
+    .row_done_camera (row_done_camera),
+    .row_done_width  (row_done_width),
+    .row_done_height (row_done_height),
+    .row_done_y      (row_done_y),
+    .row_release     (row_release),
+    .read_top        (row_read_top),
+    .read_bottom     (row_read_bottom),
+    .read_address    (row_read_address),
+    .top_data        (row_top_data),
+    .bottom_data     (row_bottom_data),
+    .out_valid       (upsampled_valid),
+    .out_data        (upsampled_data),
+    .out_last        (upsampled_last),
+    .out_user        (upsampled_user),
+    .out_frame_last  (upsampled_frame_last),
+    .out_ready       (upsampled_ready),
+    .out_held        (output_held),
+    .upsampler_busy  (upsampler_busy)
+  );
+
+  logic         axis_out_busy;
+
+  aspp_axis_out u_axis_out (
+    .clk           (clk),
+    .core_reset    (core_reset),
+    .in_valid      (upsampled_valid),
+    .in_data       (upsampled_data),
+    .in_last       (upsampled_last),
+    .in_user       (upsampled_user),
+    .in_frame_last (upsampled_frame_last),
+    .in_ready      (upsampled_ready),
+    .held          (output_held),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .frame_done    (frame_done),
+    .axis_out_busy (axis_out_busy)
+  );
+
+  assign output_busy = row_store_busy | upsampler_busy | axis_out_busy;
   // OUTPUT_SECTION_END
 
 endmodule
