@@ -30,9 +30,9 @@ module aspp_row_store
   output logic         row_store_busy
 );
 
-  logic [1:0]   allocate_slot;     // SRAM of the next row
   logic [1:0]   fill_slot;         // SRAM of the row being written
   logic [1:0]   rows_held;         // rows allocated and not yet released
+  logic         row_end;
 
   logic [2:0]   write_select;
   logic [1:0]   write_slot;
@@ -51,22 +51,25 @@ module aspp_row_store
   assign unused_frame_start = row_write_info.frame_start;
 
   // ALLOCATION
+  // The next row's start may come before the last writes of a row, so the SRAM being
+  // written moves on with the row's last block rather than with row_start
+  assign row_end = row_write & (row_write_block == 2'd3) & ({1'b0, row_write_info.x} == row_write_info.width - 7'd1);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      allocate_slot <= '0;
       fill_slot <= '0;
       rows_held <= '0;
     end
     else begin
-      if (row_start) begin
-        fill_slot <= allocate_slot;
-        allocate_slot <= (allocate_slot == 2'd2) ? 2'd0 : allocate_slot + 2'd1;
+      if (row_end) begin
+        fill_slot <= (fill_slot == 2'd2) ? 2'd0 : fill_slot + 2'd1;
       end
 
       rows_held <= rows_held + {1'b0, row_start} - row_release;
     end
   end
 
+  // Rows are released in order, so at most three held rows leave the next row's SRAM free
   assign row_free = (rows_held != 2'd3);
 
   // WRITE STAGE
@@ -81,7 +84,7 @@ module aspp_row_store
       write_select[1] <= row_write & (fill_slot == 2'd1);
       write_select[2] <= row_write & (fill_slot == 2'd2);
       write_slot <= fill_slot;
-      write_row_end <= row_write & (row_write_block == 2'd3) & ({1'b0, row_write_info.x} == row_write_info.width - 7'd1);
+      write_row_end <= row_end;
     end
   end
 
