@@ -103,6 +103,16 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max $apb_test_delay [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
+if {$mode ne "shift"} {
+    set bypassed [get_cells -filter "is_sequential == 1 && name !~ *reset_sync.stage_first*"]
+    # test_mode holds the reset synchronizers' bypass off, so the core reset pin reaches only its
+    # synchronizer's first stage. Synthesis folds the bypass multiplexer into other gates, where the
+    # case analysis no longer blocks it, so the bypass paths are cut here.
+    set_false_path -from [get_ports rst_n] -to [concat $bypassed [all_outputs]]
+    # The APB reset pin reaches only its own synchronizer's first stage, for the same reason.
+    set_false_path -from [get_ports presetn] -to [concat $bypassed [all_outputs]]
+}
+
 # TEST
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
@@ -135,3 +145,9 @@ set_false_path -hold -from [all_registers -clock clk] -to [get_clocks pclk]
 # Hold between registers of asynchronous clocks has no meaning, in this direction too.
 set_false_path -hold -from [all_registers -clock pclk] -to [get_clocks clk]
 
+if {$mode eq "flow"} {
+    # The flow runs the core clock at its functional period, where scan_en is held at 0. Its own
+    # budget is half of the 10 ns shift period, which its buffer tree meets by far, so the flow
+    # does not time its setup; hold and the shift paths between flops stay timed.
+    set_false_path -setup -from [get_ports scan_en]
+}
