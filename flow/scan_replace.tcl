@@ -35,3 +35,6 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "Replaced $swapped flops by scan flops."
+
+# Exceptions that named the replaced flops went with them, so the constraints are read again
+read_sdc $::env(CONSTRAINTS_SDC)
