@@ -38,7 +38,7 @@ set_false_path -from [get_ports {rst_n presetn}]
 set_dont_touch [get_cells -hierarchical *u_cell]
 
 # SYNTHESIS
-synthesize -effort medium
+synthesize -effort high
 
 write_netlist $netlist
 report_cell_usage > $report_dir/cells.txt
