@@ -69,7 +69,7 @@ module aspp_row_store
     end
   end
 
-  // Rows are released in order, so at most three held rows leave the next row's SRAM free
+  // Rows are released in the order of allocation, so with fewer than three held the next row's SRAM is free
   assign row_free = (rows_held != 2'd3);
 
   // WRITE STAGE
