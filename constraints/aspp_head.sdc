@@ -104,13 +104,17 @@ set_input_delay {*}$apb_outside -max $apb_test_delay [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
 if {$mode ne "shift"} {
-    set bypassed [get_cells -filter "is_sequential == 1 && name !~ *reset_sync.stage_first*"]
+    set bypassed [get_cells -filter "ref_name =~ fakeram* || ref_name =~ ICG*"]
+    foreach register [all_registers] {
+        if {![string match u_core_reset_sync.stage_first* [get_full_name $register]]} {
+            lappend bypassed $register
+        }
+    }
     # test_mode holds the reset synchronizers' bypass off, so the core reset pin reaches only its
-    # synchronizer's first stage. Synthesis folds the bypass multiplexer into other gates, where the
-    # case analysis no longer blocks it, so the bypass paths are cut here.
+    # synchronizer's first stage. Synthesis folds the core bypass multiplexer into other gates, where
+    # the case analysis no longer blocks it, so those paths are cut here. The APB bypass stays a
+    # multiplexer, which the case analysis blocks.
     set_false_path -from [get_ports rst_n] -to [concat $bypassed [all_outputs]]
-    # The APB reset pin reaches only its own synchronizer's first stage, for the same reason.
-    set_false_path -from [get_ports presetn] -to [concat $bypassed [all_outputs]]
 }
 
 # TEST
