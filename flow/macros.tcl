@@ -48,8 +48,11 @@ foreach {pairs orientations side} [list $north_pairs {MY R0} north $south_pairs 
         }
     }
 
-    # The pin channels share out the row's free width; each macro edge is rounded up to a site
-    set slack [expr {2 * [llength $pairs] * $site}]
+    # The pin channels share out the row's free width; each macro edge is rounded up to a site.
+    # Neighbouring pairs stand back to back a little apart, since their M4 supply stripes would
+    # break the spacing rule where the macros abut.
+    set back_gap 0.54
+    set slack [expr {2 * [llength $pairs] * $site + ([llength $pairs] - 1) * $back_gap}]
     set channel [expr {floor(($core_right - $core_left - $used - $slack) / [llength $pairs] / $site) * $site}]
 
     set x $core_left
@@ -70,7 +73,7 @@ foreach {pairs orientations side} [list $north_pairs {MY R0} north $south_pairs 
                 set x [expr {$x + $width + $channel}]
             } else {
                 lappend channels [list $channel_left $y $x [expr {$y + $height}]]
-                set x [expr {$x + $width}]
+                set x [expr {$x + $width + $back_gap}]
             }
             set x [expr {$core_left + ceil(($x - $core_left) / $site - 1e-6) * $site}]
         }
