@@ -62,7 +62,7 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 	$(call when_changed,$<,$(ORFS) do-route)
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
-	$(call when_changed,$<,$(ORFS) do-finish)
+	$(call when_changed,$<,$(ORFS) do-finish do-gds)
 
 # POWER SOURCES
 bumps: $(STAMPS)/floorplan
