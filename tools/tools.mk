@@ -6,7 +6,9 @@ synthesize = cd $(dir $(1)) && env LIB_DIR=$(PLATFORM_LIBS) THREADS=$(THREADS) S
 
 # LAYOUT
 LAYOUT_TOOL = $(shell command -v laypnr)
-# The tree builder holds all skew to 20 ps; without that bound it spends skew on data paths
+# The tree builder holds all skew to 20 ps, since without that bound it spends skew on data
+# paths. It builds with LVT buffers, which it would otherwise take from RVT.
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 LAYOUT_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) \
-	CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
+	CTS_ARGS="-max_skew 20 -buf_list {$(CLOCK_BUFFERS)}"
 
