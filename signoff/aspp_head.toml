@@ -1,4 +1,4 @@
-include = "signoff/aspp_head.limits.toml"
+include = ["signoff/aspp_head.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
@@ -25,12 +25,10 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/aspp_head.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/aspp_head.sdc"]
-vars = { MODE = "shift" }
 
 # SCAN
 [[inserted]]
@@ -38,3 +36,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each taken in by a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the reset pins straight to the logic so that scan controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request_level"]
+reason = "APB request level, pclk to clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_level"]
+reason = "core acknowledge level, clk to pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage_second"]
+reason = "core reset state, clk to pclk, so the APB side answers with PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_address", "u_apb_bridge.held_write_data", "u_apb_bridge.held_strobe", "u_apb_bridge.held_write"]
+reason = "held in pclk registers from before the request rises until after the acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_read_data", "u_apb_bridge.held_error"]
+reason = "held in clk registers from before the acknowledge rises until the request falls"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_penable"]
+reason = "protection is ignored, and the bridge takes a transfer from its setup phase, so PENABLE adds nothing"
