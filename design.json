@@ -58,6 +58,7 @@
       "tb/models/fakeram_256x128.v",
       "tb/models/fakeram7_256x256.v",
       "tb/models/fakeram7_64x256.v",
+      "tb/aspp_reference.sv",
       "tb/aspp_head_tb.sv"
     ],
     "inc": [],
@@ -65,8 +66,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=full_frame",
+      "+test=sizes",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_sweep",
+      "+test=pooling",
+      "+test=model_case +case=two_cameras"
     ]
   },
   "spec": "doc/interface.rst",
