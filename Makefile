@@ -35,7 +35,7 @@ define when_changed
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final bumps check-floorplan picture FORCE
+.PHONY: synth floorplan place cts route final bumps check-floorplan clock-report picture FORCE
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -74,6 +74,23 @@ check-floorplan:
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
 	STAGE=placed DEF=$(RESULTS)/3_place.odb.def CONFIG=$(CONFIG) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/check_floorplan.tcl
+
+# CLOCK REPORT
+# One session for each corner, on the final database with its extraction or on the tree's with estimates
+CLOCK_STAGE = final
+clock_database_final = $(RESULTS)/6_final.odb
+clock_parasitics_final = $(RESULTS)/6_final.spef
+clock_database_cts = $(RESULTS)/4_cts.odb
+clock_parasitics_cts = placement
+
+clock-report:
+	@status=0; for corner in slow fast; do \
+		report=$(BUILD)/flow/clock_$(CLOCK_STAGE)_$$corner.txt; \
+		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$(clock_parasitics_$(CLOCK_STAGE)) \
+			SDC=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARASITICS_TCL=$(PROJECT_ROOT)/flow/parasitics.tcl \
+			$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $$report 2>&1 || status=1; \
+		sed -n '/INSERTION DELAY\|CLOCK-REPORT/,$$p' $$report; \
+	done; exit $$status
 
 # PICTURES
 picture:

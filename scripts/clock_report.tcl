@@ -1,0 +1,226 @@
+# Environment: DATABASE, PARASITICS (a SPEF file, or "placement" to estimate from the placement),
+# CORNER (slow or fast), SDC, PLATFORM_DIR, PARASITICS_TCL (the flow's wire values).
+set failures 0
+proc fail {message} {
+    global failures
+    puts "CLOCK-REPORT FAIL: $message"
+    incr failures
+}
+
+# LIBRARIES
+set corner $::env(CORNER)
+set tags [dict create slow SS fast FF]
+if {![dict exists $tags $corner]} {
+    puts "CLOCK-REPORT FAIL: corner $corner is neither slow nor fast"
+    exit 1
+}
+set tag [dict get $tags $corner]
+set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version.lib.gz
+    }
+    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
+    read_liberty $library_dir/$macro.lib
+}
+
+# DESIGN AND PARASITICS
+foreach name {DATABASE SDC} {
+    if {![file exists $::env($name)]} {
+        puts "CLOCK-REPORT FAIL: $name $::env($name) does not exist"
+        exit 1
+    }
+}
+read_db $::env(DATABASE)
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PARASITICS_TCL)
+if {$::env(PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+} elseif {[file exists $::env(PARASITICS)]} {
+    read_spef $::env(PARASITICS)
+} else {
+    puts "CLOCK-REPORT FAIL: parasitics $::env(PARASITICS) do not exist"
+    exit 1
+}
+
+# Clock arrival at a pin, midway between its early and late rising edges, in ps
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+proc clock_pin {cell} {
+    lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0
+}
+
+# REGISTER ARRIVALS
+# The tree's sinks, as the port budgets count them: rising-edge registers without macros and clock gates
+set sink_arrival [dict create]
+set register_clock [dict create]
+foreach clock {clk pclk} {
+    # Latencies of a clock without a tree would mean nothing
+    set port_loads [llength [get_pins -of_objects [get_nets -of_objects [get_ports $clock]]]]
+    if {$port_loads > 64} {
+        fail "$clock has no clock tree: its port drives $port_loads pins"
+        continue
+    }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        set time [arrival $pin]
+        if {$time eq ""} continue
+        dict set sink_arrival [get_full_name $cell] $time
+        dict set register_clock [get_full_name $cell] $clock
+        lappend arrivals $time
+    }
+    if {![llength $arrivals]} {
+        fail "no clock arrival at any register of $clock: the tree is missing or clocks are not propagated"
+        continue
+    }
+    set mean($clock) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set earliest($clock) [tcl::mathfunc::min {*}$arrivals]
+    set latest($clock) [tcl::mathfunc::max {*}$arrivals]
+    set count($clock) [llength $arrivals]
+}
+
+puts "\nINSERTION DELAY, $corner corner (ps)"
+puts [format "%-6s %9s %9s %9s %9s %9s" clock registers earliest mean latest spread]
+foreach clock {clk pclk} {
+    if {![info exists mean($clock)]} continue
+    puts [format "%-6s %9d %9.1f %9.1f %9.1f %9.1f" $clock $count($clock) $earliest($clock) $mean($clock) \
+              $latest($clock) [expr {$latest($clock) - $earliest($clock)}]]
+}
+
+# The sections below count from these arrivals
+if {$failures} {
+    puts "CLOCK-REPORT FAIL: $failures failures at the $corner corner"
+    exit 1
+}
+
+# PORT REGISTERS
+# Registers that a port's input reaches, or that an output port is driven from, with their distance from
+# the mean arrival of their clock
+proc registers_of {cells} {
+    set found {}
+    foreach cell $cells {
+        if {[get_full_name $cell] eq ""} continue
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        if {[clock_pin $cell] ne ""} {
+            lappend found [get_full_name $cell]
+        }
+    }
+    lsort -unique $found
+}
+
+set port_groups [dict create \
+    input_stream [list from {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}] \
+    stream_ready [list to {s_axis_tready}] \
+    output_stream [list to {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}] \
+    output_ready [list from {m_axis_tready}] \
+    apb_inputs [list from {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}] \
+    apb_outputs [list to {apb_prdata[*] apb_pready apb_pslverr}]]
+
+puts "\nPORT REGISTERS AGAINST THE MEAN ARRIVAL, $corner corner (ps)"
+puts [format "%-14s %-5s %9s %9s %9s %9s  %s" ports clock registers earliest latest farthest "farthest register"]
+dict for {group entry} $port_groups {
+    lassign $entry direction patterns
+    set ports [get_ports $patterns]
+    if {$direction eq "from"} {
+        set cells [get_fanout -from $ports -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $ports -startpoints_only -only_cells]
+    }
+    set by_clock [dict create]
+    set unclocked {}
+    foreach name [registers_of $cells] {
+        if {![dict exists $sink_arrival $name]} {
+            lappend unclocked $name
+            continue
+        }
+        dict lappend by_clock [dict get $register_clock $name] $name
+    }
+    if {[llength $unclocked]} {
+        fail "$group: [llength $unclocked] registers without a clock arrival, such as [lindex $unclocked 0]"
+    }
+    if {![dict size $by_clock]} {
+        fail "$group: no registers found on the port paths"
+        continue
+    }
+    dict for {clock names} $by_clock {
+        set offsets {}
+        set farthest ""
+        set farthest_offset 0.0
+        foreach name $names {
+            set offset [expr {[dict get $sink_arrival $name] - $mean($clock)}]
+            lappend offsets $offset
+            if {abs($offset) >= abs($farthest_offset)} {
+                set farthest $name
+                set farthest_offset $offset
+            }
+        }
+        puts [format "%-14s %-5s %9d %+9.1f %+9.1f %+9.1f  %s" $group $clock [llength $names] \
+                  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $farthest_offset $farthest]
+    }
+}
+
+# SRAM CLOCK OFFSETS
+# Offset is the mean arrival at the registers that feed an SRAM's inputs minus the arrival at its clock
+# pin, so a positive offset clocks the SRAM ahead. The plan wants 30 to 50 ps at the slow corner.
+set offset_low 30.0
+set offset_high 50.0
+set srams [get_cells -filter "ref_name =~ fakeram*"]
+if {[llength $srams] != 28} {
+    fail "[llength $srams] SRAMs found, not 28"
+}
+puts "\nSRAM CLOCK OFFSETS, $corner corner (ps)"
+puts [format "%-44s %9s %9s %9s %9s %9s" sram registers "sram clk" "reg mean" offset "to first"]
+set offsets {}
+foreach sram [lsort -dictionary [lmap cell $srams { get_full_name $cell }]] {
+    set clock_pin_time [arrival [get_pins $sram/clk]]
+    if {$clock_pin_time eq ""} {
+        fail "$sram: no clock arrival at its clock pin"
+        continue
+    }
+    set inputs [get_pins -of_objects [get_cells $sram] -filter "direction == input && name != clk"]
+    set feeding [registers_of [get_fanin -to $inputs -startpoints_only -only_cells]]
+    set times {}
+    foreach name $feeding {
+        if {[dict exists $sink_arrival $name]} {
+            lappend times [dict get $sink_arrival $name]
+        }
+    }
+    if {![llength $times]} {
+        fail "$sram: no clocked registers feed its inputs"
+        continue
+    }
+    set register_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offset [expr {$register_mean - $clock_pin_time}]
+    set to_first [expr {[tcl::mathfunc::min {*}$times] - $clock_pin_time}]
+    lappend offsets $offset
+    puts [format "%-44s %9d %9.1f %9.1f %+9.1f %+9.1f" $sram [llength $times] $clock_pin_time $register_mean \
+              $offset $to_first]
+    if {$corner eq "slow" && ($offset < $offset_low || $offset > $offset_high)} {
+        fail [format "%s is clocked %+.1f ps from its registers' mean, outside %.0f to %.0f ps ahead" \
+                  $sram $offset $offset_low $offset_high]
+    }
+}
+if {[llength $offsets]} {
+    puts [format "SRAM offsets: %+.1f to %+.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$offsets] \
+              [tcl::mathfunc::max {*}$offsets] [expr {[tcl::mathfunc::max {*}$offsets] - [tcl::mathfunc::min {*}$offsets]}]]
+}
+
+if {$failures} {
+    puts "CLOCK-REPORT FAIL: $failures failures at the $corner corner"
+    exit 1
+}
+puts "CLOCK-REPORT PASS: $corner corner"
+exit 0
