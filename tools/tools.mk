@@ -12,3 +12,8 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_
 LAYOUT_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) \
 	CTS_ARGS="-max_skew 20 -buf_list {$(CLOCK_BUFFERS)}"
 
+
+# SIMULATION
+# Four-state simulation for the reset check
+FOUR_STATE_SIMULATOR = poppy
+four_state_simulate = $(FOUR_STATE_SIMULATOR) sim -f $(1) --top $(2)
