@@ -98,3 +98,12 @@ picture:
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
 
 FORCE:
+
+# RESET CHECK
+# No control output is unknown once both resets have acted, from an all-unknown start
+RESET_CHECK_MODELS = $(addprefix tb/models/,fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v ICGx2_ASAP7_75t_L.v)
+.PHONY: reset-x
+reset-x:
+	@mkdir -p $(BUILD)/reset_x
+	@printf '%s\n' $(RTL_FILES) $(RESET_CHECK_MODELS) tests/reset_x/aspp_head_reset_tb.sv > $(BUILD)/reset_x/files.f
+	cd $(PROJECT_ROOT) && $(call four_state_simulate,$(BUILD)/reset_x/files.f,aspp_head_reset_tb)

@@ -112,7 +112,7 @@ module aspp_head_reset_tb;
     if (failures == 0)
       $display("RESET-X PASS");
     else
-      $display("RESET-X FAIL %0d unknown outputs", failures);
+      $error("RESET-X FAIL %0d unknown outputs", failures);
     $finish;
   end
 
