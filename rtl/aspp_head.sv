@@ -196,7 +196,8 @@ module aspp_head #(
   );
 
   logic         write_request;
-  logic [5:0]   write_slot;
+  logic [1:0]   write_group;
+  logic [3:0]   write_pair;
   logic [5:0]   write_x;
   logic [255:0] write_data;
   logic         write_grant;
@@ -204,6 +205,7 @@ module aspp_head #(
   logic [6:0]   rows_released;
   logic         frame_push;
   logic [6:0]   frame_push_row;
+  logic [5:0]   frame_push_slot;
   logic [1:0]   frame_push_camera;
   logic [6:0]   frame_push_width;
   logic [5:0]   frame_push_height;
@@ -229,7 +231,8 @@ module aspp_head #(
     .frame_open        (frame_open),
     .input_busy        (input_busy),
     .write_request     (write_request),
-    .write_slot        (write_slot),
+    .write_group       (write_group),
+    .write_pair        (write_pair),
     .write_x           (write_x),
     .write_data        (write_data),
     .write_grant       (write_grant),
@@ -237,6 +240,7 @@ module aspp_head #(
     .rows_released     (rows_released),
     .frame_push        (frame_push),
     .frame_push_row    (frame_push_row),
+    .frame_push_slot   (frame_push_slot),
     .frame_push_camera (frame_push_camera),
     .frame_push_width  (frame_push_width),
     .frame_push_height (frame_push_height),
@@ -248,7 +252,8 @@ module aspp_head #(
   );
 
   logic         read_enable;
-  logic [5:0]   read_slot;
+  logic [1:0]   read_group;
+  logic [3:0]   read_pair;
   logic [5:0]   read_x;
   logic         read_half;
   logic [127:0] read_data;
@@ -258,24 +263,24 @@ module aspp_head #(
     .core_reset    (core_reset),
     .test_enable   (scan_en),
     .write_request (write_request),
-    .write_slot    (write_slot),
+    .write_group   (write_group),
+    .write_pair    (write_pair),
     .write_x       (write_x),
     .write_data    (write_data),
     .write_grant   (write_grant),
     .read_enable   (read_enable),
-    .read_slot     (read_slot),
+    .read_group    (read_group),
+    .read_pair     (read_pair),
     .read_x        (read_x),
     .read_half     (read_half),
     .read_data     (read_data)
   );
 
   logic         tap_valid;
-  logic         tap_zero;
   logic [1:0]   tap_rate;
   logic [3:0]   tap_index;
   logic         tap_half;
   logic         tap_first;
-  logic         tap_last;
   pixel_info_t  tap_info;
   logic         tap_advance;
 
@@ -284,6 +289,7 @@ module aspp_head #(
     .core_reset        (core_reset),
     .frame_push        (frame_push),
     .frame_push_row    (frame_push_row),
+    .frame_push_slot   (frame_push_slot),
     .frame_push_camera (frame_push_camera),
     .frame_push_width  (frame_push_width),
     .frame_push_height (frame_push_height),
@@ -291,20 +297,18 @@ module aspp_head #(
     .rows_written      (rows_written),
     .rows_released     (rows_released),
     .read_enable       (read_enable),
-    .read_slot         (read_slot),
+    .read_group        (read_group),
+    .read_pair         (read_pair),
     .read_x            (read_x),
     .read_half         (read_half),
     .tap_valid         (tap_valid),
-    .tap_zero          (tap_zero),
     .tap_rate          (tap_rate),
     .tap_index         (tap_index),
     .tap_half          (tap_half),
     .tap_first         (tap_first),
-    .tap_last          (tap_last),
     .tap_info          (tap_info),
     .tap_advance       (tap_advance)
   );
-
 
   aspp_depthwise u_depthwise (
     .clk            (clk),
@@ -312,12 +316,10 @@ module aspp_head #(
     .test_enable    (scan_en),
     .read_data      (read_data),
     .tap_valid      (tap_valid),
-    .tap_zero       (tap_zero),
     .tap_rate       (tap_rate),
     .tap_index      (tap_index),
     .tap_half       (tap_half),
     .tap_first      (tap_first),
-    .tap_last       (tap_last),
     .tap_info       (tap_info),
     .tap_advance    (tap_advance),
     .dw_slot        (dw_slot),
