@@ -47,6 +47,22 @@ if {$::env(PARASITICS) eq "placement"} {
     exit 1
 }
 
+# Masters of the SRAMs and other blocks, which are no registers here
+set block_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            lappend block_masters [$master getName]
+        }
+    }
+}
+
+proc is_register {cell} {
+    global block_masters
+    set master [get_property $cell ref_name]
+    expr {$master ni $block_masters && ![string match ICG* $master]}
+}
+
 # Clock arrival at a pin, midway between its early and late rising edges, in ps
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
@@ -75,7 +91,7 @@ foreach clock {clk pclk} {
     set arrivals {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        if {![is_register $cell]} continue
         set time [arrival $pin]
         if {$time eq ""} continue
         dict set sink_arrival [get_full_name $cell] $time
@@ -112,8 +128,7 @@ if {$failures} {
 proc registers_of {cells} {
     set found {}
     foreach cell $cells {
-        if {[get_full_name $cell] eq ""} continue
-        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        if {[get_full_name $cell] eq "" || ![is_register $cell]} continue
         if {[clock_pin $cell] ne ""} {
             lappend found [get_full_name $cell]
         }
