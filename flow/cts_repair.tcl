@@ -50,10 +50,117 @@ dict for {name net_name} $::sram_clock_nets {
     $pin connect $best
 }
 
-# TIMING REPAIR
 # Port budgets count from the registers' mean clock arrival, which exists only now
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# SRAM CLOCK GATES
+# The tree builder balances each SRAM's own clock gate against the registers, so the SRAM is clocked
+# together with the registers that feed it and their inputs need long hold delays. Each gate moves up
+# its branch, one tree buffer at a time, until the SRAM clock pin is no longer later than a set offset
+# ahead of the mean arrival at the registers that feed it. Where that step overshoots, a buffer of the
+# size that comes nearest is put in front of the gate. Arrivals are the late ones at the slow corner,
+# so the offset is 1.05 times the nominal 40 ps.
+set sram_offset 42.0
+set tolerance 4.0
+set delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc late_arrival {iterm} {
+    estimate_parasitics -placement
+    get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set moves 0
+set delays 0
+foreach sram $srams {
+    set sram_pin [$sram findITerm clk]
+    set gate [[net_driver [$sram_pin getNet]] getInst]
+    while {[string match BUF* [[$gate getMaster] getName]]} {
+        set gate [[net_driver [[$gate findITerm A] getNet]] getInst]
+    }
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && name != clk"]
+    set times {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[get_full_name $cell] eq "" || [string match fakeram* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $times]} {
+        error "No registers feed [$sram getName]."
+    }
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_offset}]
+
+    # Up the branch
+    set gate_pin [$gate findITerm CLK]
+    set error [expr {[late_arrival $sram_pin] - $target}]
+    while {$error > $tolerance} {
+        set branch [$gate_pin getNet]
+        set buffer [net_driver $branch]
+        if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} break
+        $gate_pin disconnect
+        $gate_pin connect [[[$buffer getInst] findITerm A] getNet]
+        set error [expr {[late_arrival $sram_pin] - $target}]
+        incr moves
+
+        # A tree buffer that drove this gate alone has no load left
+        if {[llength [$branch getITerms]] == 1} {
+            odb::dbInst_destroy [$buffer getInst]
+            odb::dbNet_destroy $branch
+        }
+    }
+
+    # Delay in front of the gate
+    if {$error < -$tolerance} {
+        lassign [$gate getLocation] x y
+        set unit [$block getDbUnitsPerMicron]
+        set branch [$gate_pin getNet]
+        insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
+            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name sram_clock_delay \
+            -net_name sram_clock_delay
+        set delay [[net_driver [$gate_pin getNet]] getInst]
+        set best ""
+        set best_error $error
+        foreach name $delay_buffers {
+            $delay swapMaster [[ord::get_db] findMaster $name]
+            set trial [expr {[late_arrival $sram_pin] - $target}]
+            if {abs($trial) < abs($best_error)} {
+                set best $name
+                set best_error $trial
+            }
+        }
+        if {$best eq ""} {
+            set delay_net [$gate_pin getNet]
+            $gate_pin disconnect
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            $gate_pin connect $branch
+        } else {
+            $delay swapMaster [[ord::get_db] findMaster $best]
+            set_dont_touch [get_cells [$delay getName]]
+            incr delays
+        }
+        set error [expr {[late_arrival $sram_pin] - $target}]
+    }
+    puts [format "SRAM clock %s: %+.1f ps from %.1f ps wanted" [$sram getName] $error $target]
+}
+puts "SRAM clock gates moved up $moves tree buffers, with $delays delay buffers in front."
+
+# TIMING REPAIR
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
