@@ -347,6 +347,214 @@ module aspp_head #(
   pixel_info_t  row_write_info;
 
   // ARRAY_SECTION_BEGIN
+  localparam int REQUANT_LANES = (COLUMNS + 3) / 4;
+
+  logic [3:0]            camera_busy;
+  logic                  frame_latch;
+  logic [1:0]            latch_camera;
+  logic                  array_valid;
+  logic                  array_fetch;
+  logic                  array_pair;
+  logic [7:0]            array_address;
+  logic [64*COLUMNS-1:0] array_weights;
+  logic                  param_read_low;
+  logic                  param_read_high;
+  logic                  param_side;
+  logic [7:0]            param_address;
+  logic                  param_grant_low;
+  logic                  param_grant_high;
+  logic                  param_capture_low;
+  logic                  param_capture_high;
+  logic [2:0]            param_base;
+  logic [255:0]          param_low_data;
+  logic [255:0]          param_high_data;
+  logic                  step_valid;
+  logic                  step_first;
+  logic                  step_last;
+  logic                  step_projection;
+  logic                  branch_read;
+  logic [4:0]            branch_read_index;
+  logic                  branch_read_first_group;
+  logic [63:0]           branch_read_data;
+  logic                  pv_read;
+  logic [2:0]            pv_word;
+  logic [191:0]          pv_data;
+  logic                  acc_done;
+  logic [24*COLUMNS-1:0] acc;
+  logic                  branch_write;
+  logic [7:0]            branch_write_index;
+  logic [8*REQUANT_LANES-1:0] branch_write_data;
+  logic                  pool_weight_read;
+  logic                  pool_weight_bank;
+  logic [7:0]            pool_weight_address;
+  logic                  pool_weight_grant;
+  logic [255:0]          pool_weight_data;
+  logic                  pool_bias_read;
+  logic [7:0]            pool_bias_address;
+  logic                  pool_bias_grant;
+  logic [95:0]           pool_bias_data;
+
+  aspp_sequencer #(
+    .COLUMNS (COLUMNS)
+  ) u_sequencer (
+    .clk                     (clk),
+    .core_reset              (core_reset),
+    .act_ready               (act_ready),
+    .act_info                (act_info),
+    .act_start               (act_start),
+    .act_index               (act_index),
+    .act_release             (act_release),
+    .row_free                (row_free),
+    .row_start               (row_start),
+    .camera_busy             (camera_busy),
+    .frame_latch             (frame_latch),
+    .latch_camera            (latch_camera),
+    .array_valid             (array_valid),
+    .array_fetch             (array_fetch),
+    .array_pair              (array_pair),
+    .array_address           (array_address),
+    .param_read_low          (param_read_low),
+    .param_read_high         (param_read_high),
+    .param_side              (param_side),
+    .param_address           (param_address),
+    .param_grant_low         (param_grant_low),
+    .param_grant_high        (param_grant_high),
+    .param_capture_low       (param_capture_low),
+    .param_capture_high      (param_capture_high),
+    .param_base              (param_base),
+    .step_valid              (step_valid),
+    .step_first              (step_first),
+    .step_last               (step_last),
+    .step_projection         (step_projection),
+    .branch_read             (branch_read),
+    .branch_read_index       (branch_read_index),
+    .branch_read_first_group (branch_read_first_group),
+    .pv_read                 (pv_read),
+    .pv_word                 (pv_word),
+    .projection_info         (row_write_info),
+    .sequencer_busy          (sequencer_busy)
+  );
+
+  aspp_weight_mem #(
+    .COLUMNS (COLUMNS)
+  ) u_weight_mem (
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .test_enable         (scan_en),
+    .window_write        (window_write),
+    .window_read         (window_read),
+    .window_bank         (window_bank),
+    .window_address      (window_address),
+    .window_write_data   (window_write_data),
+    .window_read_valid   (window_read_valid),
+    .window_read_data    (window_read_data),
+    .array_valid         (array_valid),
+    .array_fetch         (array_fetch),
+    .array_pair          (array_pair),
+    .array_address       (array_address),
+    .array_weights       (array_weights),
+    .param_read_low      (param_read_low),
+    .param_read_high     (param_read_high),
+    .param_side          (param_side),
+    .param_address       (param_address),
+    .param_grant_low     (param_grant_low),
+    .param_grant_high    (param_grant_high),
+    .param_low_data      (param_low_data),
+    .param_high_data     (param_high_data),
+    .pool_weight_read    (pool_weight_read),
+    .pool_weight_bank    (pool_weight_bank),
+    .pool_weight_address (pool_weight_address),
+    .pool_weight_grant   (pool_weight_grant),
+    .pool_weight_data    (pool_weight_data),
+    .pool_bias_read      (pool_bias_read),
+    .pool_bias_address   (pool_bias_address),
+    .pool_bias_grant     (pool_bias_grant),
+    .pool_bias_data      (pool_bias_data),
+    .dw_slot             (dw_slot),
+    .dw_read             (dw_read),
+    .dw_bank3            (dw_bank3),
+    .dw_address          (dw_address),
+    .dw_data             (dw_data)
+  );
+
+  aspp_dot_array #(
+    .COLUMNS (COLUMNS)
+  ) u_dot_array (
+    .clk             (clk),
+    .core_reset      (core_reset),
+    .test_enable     (scan_en),
+    .step_valid      (step_valid),
+    .step_first      (step_first),
+    .step_last       (step_last),
+    .step_projection (step_projection),
+    .act_data        (act_data),
+    .branch_data     (branch_read_data),
+    .weights         (array_weights),
+    .acc_done        (acc_done),
+    .acc             (acc)
+  );
+
+  aspp_requant #(
+    .COLUMNS (COLUMNS)
+  ) u_requant (
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .acc_done           (acc_done),
+    .acc                (acc),
+    .param_capture_low  (param_capture_low),
+    .param_capture_high (param_capture_high),
+    .param_base         (param_base),
+    .param_low_data     (param_low_data),
+    .param_high_data    (param_high_data),
+    .pv_data            (pv_data),
+    .branch_write       (branch_write),
+    .branch_write_index (branch_write_index),
+    .branch_write_data  (branch_write_data),
+    .row_write          (row_write),
+    .row_write_block    (row_write_block),
+    .row_write_data     (row_write_data)
+  );
+
+  aspp_branch_buffer #(
+    .COLUMNS (COLUMNS)
+  ) u_branch_buffer (
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .write_valid      (branch_write),
+    .write_index      (branch_write_index),
+    .write_data       (branch_write_data),
+    .read_valid       (branch_read),
+    .read_index       (branch_read_index),
+    .read_first_group (branch_read_first_group),
+    .read_data        (branch_read_data)
+  );
+
+  aspp_pool u_pool (
+    .clk                 (clk),
+    .core_reset          (core_reset),
+    .test_enable         (scan_en),
+    .sums_valid          (sums_valid),
+    .sums                (sums),
+    .sums_recip          (sums_recip),
+    .sums_ready          (sums_ready),
+    .frame_latch         (frame_latch),
+    .latch_camera        (latch_camera),
+    .camera_busy         (camera_busy),
+    .pv_read             (pv_read),
+    .pv_word             (pv_word),
+    .pv_data             (pv_data),
+    .pool_weight_read    (pool_weight_read),
+    .pool_weight_bank    (pool_weight_bank),
+    .pool_weight_address (pool_weight_address),
+    .pool_weight_grant   (pool_weight_grant),
+    .pool_weight_data    (pool_weight_data),
+    .pool_bias_read      (pool_bias_read),
+    .pool_bias_address   (pool_bias_address),
+    .pool_bias_grant     (pool_bias_grant),
+    .pool_bias_data      (pool_bias_data),
+    .pool_busy           (pool_busy)
+  );
+
   // ARRAY_SECTION_END
 
   // OUTPUT SIDE
