@@ -107,3 +107,37 @@ reset-x:
 	@mkdir -p $(BUILD)/reset_x
 	@printf '%s\n' $(RTL_FILES) $(RESET_CHECK_MODELS) tests/reset_x/aspp_head_reset_tb.sv > $(BUILD)/reset_x/files.f
 	cd $(PROJECT_ROOT) && $(call four_state_simulate,$(BUILD)/reset_x/files.f,aspp_head_reset_tb)
+
+# SIGN-OFF
+# Each partial run has its own folder, since a run empties the folder it writes
+SIGNOFF_CONFIG = signoff/aspp_head.toml
+SIGNOFF_CORES = 4
+.PHONY: bench function early layout-check model-test metrics signoff ci
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+
+early: $(STAMPS)/place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+layout-check: $(STAMPS)/final
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+
+model-test:
+	python3 -m pytest -q model
+
+# Own measurements on the final layout: Vt mix and grid track share
+metrics: $(STAMPS)/final
+	DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLVT_LIMIT_PCT=32 \
+		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/vt_mix.tcl
+	DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/grid_tracks.tcl
+
+# The whole sign-off, from a clean build to GDS
+signoff: final reset-x check-floorplan metrics
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+ci: function model-test reset-x place check-floorplan early final layout-check metrics
