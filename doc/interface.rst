@@ -166,16 +166,17 @@ Both resets assert and release synchronously to their own clock through a two-st
 register, clock-gate enable and port gate changes on a clock edge. While ``test_mode`` is 1 the reset pins
 reach the logic directly.
 
-Core reset (``rst_n`` low) takes effect at the second rising edge of ``clk`` after it falls. From then on
-``s_axis_tready`` and ``m_axis_tvalid`` are 0, every core register returns to its reset value, every clock gate is
-held open, and every APB transfer completes with PSLVERR, no effect and read data 0. Pooled vectors, the line
+Core reset (``rst_n`` low) closes the stream ports at the second rising edge of ``clk`` after it falls, and
+resets the logic at the third. From the second edge ``s_axis_tready`` and ``m_axis_tvalid`` are 0. From the third
+every core register returns to its reset value, every clock gate is held open, and every APB transfer completes
+with PSLVERR, no effect and read data 0. At release the logic leaves reset first and the ports open with it. Pooled vectors, the line
 buffer and the row store lose their meaning; the weight memory keeps its contents. A weight word write that is in
 flight when the reset takes effect may or may not land. Beats accepted before the reset took effect are lost with
 the rest of the state. After release, the core ignores an APB request that is still raised until the APB side
 has dropped it, and the APB side completes such a transfer with PSLVERR.
 
-APB reset (``presetn`` low) takes effect at the second rising edge of ``pclk`` after it falls. The streams run on.
-``apb_pready`` is 0 during the reset. A register access that the core has already started completes in the core
+APB reset (``presetn`` low) holds ``apb_pready`` at 0 from the second rising edge of ``pclk`` after it falls, and
+resets the APB side at the third. The streams run on. A register access that the core has already started completes in the core
 (its effect lands), and its response is discarded. After release the APB side waits until the core has finished
 before it accepts the next transfer.
 
@@ -190,8 +191,8 @@ presetn  the longer of 4 ``pclk`` periods and 4 ``clk`` periods (40 ns at 100 MH
 =======  ==============================================================================================
 
 The core reset must last long enough for the APB side to see it through its two-stage synchronizer, so that a
-transfer in flight is completed with PSLVERR. Two ``clk`` periods cover the synchronizer and one more the clock
-gates' enable latch. Both clocks run during a reset.
+transfer in flight is completed with PSLVERR. Three ``clk`` periods cover the synchronizer and the logic's reset
+register, and one more the clock gates' enable latch. Both clocks run during a reset.
 
 Requests that meet on one resource
 ----------------------------------

@@ -188,8 +188,10 @@ the address, data and strobes are held in ``pclk`` registers while the core read
 crosses to ``pclk`` through a synchronizer too.
 
 Each reset passes a two-stage synchronizer of plain flops on its own clock, so it asserts and releases on a clock
-edge. Every register has a synchronous reset, every functional clock gate is held open while its domain is in
-reset, and TREADY, TVALID and PREADY are ANDed with the synchronized reset. ``test_mode`` takes the reset pins
+edge. A third register gives the logic its reset, so that the reset's fanout tree is off the port paths. Every
+register has a synchronous reset, and every functional clock gate is held open while its domain is in reset.
+TREADY, TVALID and PREADY are ANDed with a gate that closes with the synchronizer's output and opens with the
+logic's reset, so no transfer completes while the logic behind a port is in reset. ``test_mode`` takes the reset pins
 straight to the logic, so scan controls them.
 
 We chose a synchronized assertion over the usual asynchronous one because the reset also drives clock-gate

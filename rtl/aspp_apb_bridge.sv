@@ -2,6 +2,7 @@
 module aspp_apb_bridge (
   input  logic        pclk,
   input  logic        apb_reset,
+  input  logic        apb_port_reset,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -151,7 +152,7 @@ module aspp_apb_bridge (
     end
   end
 
-  assign apb_pready = ready & ~apb_reset;
+  assign apb_pready = ready & ~apb_port_reset;
   assign apb_pslverr = error;
   assign apb_prdata = read_data;
 

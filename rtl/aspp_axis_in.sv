@@ -2,6 +2,7 @@
 module aspp_axis_in (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         port_reset,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -29,7 +30,7 @@ module aspp_axis_in (
 
   // PORT
   // The reset gate keeps a beat from completing on the edge at which the reset arrives
-  assign s_axis_tready = ready & ~core_reset;
+  assign s_axis_tready = ready & ~port_reset;
   assign push = s_axis_tvalid & s_axis_tready;
   assign pop = out_valid & out_ready;
 

@@ -2,6 +2,7 @@
 module aspp_axis_out (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         port_reset,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -97,7 +98,7 @@ module aspp_axis_out (
   end
 
   // PORT
-  assign m_axis_tvalid = main_valid & ~core_reset;
+  assign m_axis_tvalid = main_valid & ~port_reset;
   assign m_axis_tdata = main_data;
   assign m_axis_tlast = main_last;
   assign m_axis_tuser = main_user;

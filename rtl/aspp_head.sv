@@ -40,12 +40,15 @@ module aspp_head #(
 
   // RESETS
   logic core_reset;
+  logic core_port_reset;
   logic apb_reset;
+  logic apb_port_reset;
 
   aspp_reset_sync u_core_reset_sync (
     .clock      (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
+    .port_reset (core_port_reset),
     .reset      (core_reset)
   );
 
@@ -53,6 +56,7 @@ module aspp_head #(
     .clock      (pclk),
     .reset_n_in (presetn),
     .test_mode  (test_mode),
+    .port_reset (apb_port_reset),
     .reset      (apb_reset)
   );
 
@@ -98,6 +102,7 @@ module aspp_head #(
   aspp_apb_bridge u_apb_bridge (
     .pclk               (pclk),
     .apb_reset          (apb_reset),
+    .apb_port_reset     (apb_port_reset),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
@@ -183,6 +188,7 @@ module aspp_head #(
   aspp_axis_in u_axis_in (
     .clk           (clk),
     .core_reset    (core_reset),
+    .port_reset    (core_port_reset),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -638,6 +644,7 @@ module aspp_head #(
   aspp_axis_out u_axis_out (
     .clk           (clk),
     .core_reset    (core_reset),
+    .port_reset    (core_port_reset),
     .in_valid      (upsampled_valid),
     .in_data       (upsampled_data),
     .in_last       (upsampled_last),
