@@ -320,12 +320,18 @@ module aspp_regs #(
   end
 
   // Staging word, written to the memory with its lane 7
+  // Each lane is a constant slice: the netlist of a slice written at a variable offset simulates
+  // with every lane but lane 0 left unwritten
   always_ff @(posedge clk) begin
     if (core_reset) begin
       window_write_data <= '0;
     end
     else if (weight_store) begin
-      window_write_data[32*weight_lane +: 32] <= merged_lane;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (weight_lane == 3'(lane)) begin
+          window_write_data[32*lane +: 32] <= merged_lane;
+        end
+      end
     end
   end
 
