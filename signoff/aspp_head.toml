@@ -1,10 +1,14 @@
 include = ["signoff/aspp_head.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# The layout under judgement; -D results=FOLDER points at a copy of another run
+[vars]
+results = "build/flow/results/asap7/aspp_head/base"
+
 [files]
-synth = "build/flow/results/asap7/aspp_head/base/1_2_yosys.v"
-def = "build/flow/results/asap7/aspp_head/base/6_final.def"
-gds = "build/flow/results/asap7/aspp_head/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # MACROS
 # fakeram7_64x256 ships no model, and the kit's other models OR a write into
