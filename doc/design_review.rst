@@ -25,45 +25,45 @@ First review
        previous frame of its camera has written its vector; it writes its own vector only after its latch, into the
        other buffer.
      - ``sizes`` (8x8 and 1x1 back to back, first frame after reset), ``pooling``, ``workload``
-     - open
+     - passes (bench, commit 423a317)
    * - Registers behind a closed clock gate missed the synchronous core reset (upsampler gated mid-frame).
      - high
      - Every functional clock gate is held open while its domain's reset is asserted.
      - ``reset_core`` (reset while the output side idles, then a checked frame); gate-level runs from random
        starts in sign-off
-     - open
+     - passes (bench, commit 423a317)
    * - COLUMNS values that do not divide 64 miss the map time (336 cycles a pixel at 10 against 307).
      - high
      - COLUMNS is used only at 2, 4 or 8; the throughput goal stays 3,072 / COLUMNS.
      - ``workload`` (FIGURE pixel_cycles against the specification's goal of 384)
-     - open
+     - passes: FIGURE pixel_cycles 384 (bench, commit 423a317)
    * - The early SRAM clock does not cover the SRAMs' 50 ps hold at FF.
      - medium
      - SRAM clock pins on a balanced subtree of their own; hold buffers budgeted in size and channels; hold
        repaired with a margin; offsets measured at SS and FF.
      - first clock-tree run's offset and skew report; sign-off hold at FF in both modes
-     - open
+     - run 2: SRAMs 28.5 to 49.4 ps ahead at SS, 15 to 31 ps at FF; FF hold open, see run 2
    * - TREADY, TVALID and PREADY completed a transfer on the reset edge.
      - medium
      - The three handshake outputs are ANDed with their domain's synchronized reset, which is a register, so no
        transfer completes once the reset has taken effect.
      - ``reset_core``, ``reset_apb``
-     - open
+     - passes (bench, commit 423a317)
    * - The pooled vector overflowed the 24-bit accumulator.
      - medium
      - The pooled vector is added in the requantizer's bias adder (26-bit sum), never in the accumulator.
      - ``pooling`` (extreme pooled values and weights)
-     - open
+     - passes (bench, commit 423a317)
    * - The size rule counted synthesized cells against a placed target.
      - medium
      - COLUMNS is chosen on the placed count; the locked cell count is a ceiling only.
      - trial synthesis and placement counts in ``runs/``
-     - open
+     - run 1 and run 2 counts in ``runs/``; planned size corrected to about 97,000
    * - Core sized from Liberty areas instead of LEF footprints.
      - low
      - Core sized from the LEF footprints (45,031 um2) and the tap cells.
      - the floorplan check script on the placed design
-     - open
+     - passes: 61.7% at the floorplan (run 1)
 
 Second set of cases
 -------------------
@@ -83,26 +83,26 @@ Second set of cases
      - Both resets assert and release through a two-stage synchronizer on their own clock; the minimum reset
        length counts the synchronizer and the gate's latch.
      - ``reset_core``, ``reset_sweep``; the reset crossing in sign-off
-     - open
+     - passes (bench, commit 423a317); crossings not yet judged
    * - With small maps the next frame's sums overwrite the means that the pooling layer still reads.
      - high
      - A frame's last pixel is not accepted while the pooling unit holds the means of an earlier frame.
      - ``pooling`` (three quick 8x8 frames of one camera)
-     - open
+     - passes (bench, commit 423a317)
    * - A frame latched its pointer before the wait that should protect it.
      - high
      - The latch happens when the frame's first pixel enters the array, which is after the wait.
      - ``pooling`` (source pauses before the last beat)
-     - open
+     - passes (bench, commit 423a317)
    * - After a truncated frame the datapath never became idle, so weights could not be reloaded.
      - medium
      - Clearing CTRL.ENABLE completes the open frame with zeros at once and delivers its output; later beats are
        dropped with TREADY high.
      - ``malformed`` (ENABLE cleared in mid-frame)
-     - open
+     - passes (bench, commit 423a317)
    * - The TREADY budget left out the clock insertion delay.
      - medium
      - Port budgets count from the mean clock arrival; the input registers sit at the west edge on an early
        branch of the tree; insertion and skew at the port registers are measured after the tree.
      - the clock-tree run's port-register report; sign-off port budgets
-     - open
+     - port registers within 7 ps of the mean arrival at SS (run 2); sign-off port budgets not yet judged

@@ -230,3 +230,70 @@ Full scan uses SDFH flops. We swap the flops after the floorplan and stitch 16 c
 ``pclk`` by location after global placement. No chain ends on a synchronizer's first stage. ``scan_en`` drives the
 clock gates' test enables and gets a buffer tree. Scan outputs are ANDed with ``test_mode``, so they are constant
 in functional mode.
+
+Size
+----
+
+The size parameter is set from the throughput goal, not from the cell count. Only 2, 4 and 8 columns divide the
+64 output channels of a group, and the goal of 384 cycles a pixel needs 8. At 8 columns the first synthesis gave
+82,892 cells with 16,607 registers, and the first routed run ended at 99,786 cells (run 1), of which 7,230 were
+hold buffers. With the scan chains stitched along the clock tree's leaves the second run ended at 96,815 (run 2).
+The planned 82,000 placed cells is therefore corrected to about 97,000 at 8 columns. Nothing was added or removed
+to reach a size. The sign-off runs fit about 110,000 synthesized cells on this machine, which leaves room.
+
+Floorplan
+---------
+
+The core holds 62% of cells, taps and SRAM footprints at a width of 1.4 times its height. The LEF footprints of the
+28 SRAMs are 45,031 um2 (23 x 16.72 x 84, 4 x 33.25 x 84 and 33.25 x 46.8); the Liberty areas are smaller and are
+not used. The first synthesis gave 13,480 um2 of cells and about 11,900 taps of 0.029 um2, so
+
+- core area = (13,480 + 45,031 + 347) / 0.62 = 94,932 um2
+- height = sqrt(94,932 / 1.4) = 260.4 um, width = 364.6 um
+
+Rounded up to the site (0.054 um) and row (0.27 um) grid, the core is 364.608 x 260.55 um, at 1.08 um from each die
+edge for the pins, so the die is 366.768 x 262.71 um. The floorplan check reads 61.7% at the floorplan.
+
+- The SRAMs stand in a north and a south row, each 84 um tall, which leaves a middle band of 92.6 um for the logic.
+- Facing pairs share one pin channel (MY and R0 in the north, R180 and MX in the south), so the read data of both
+  rows faces the middle band. Neighbouring pairs stand 0.54 um apart, since their M4 supply stripes break the
+  spacing rule where two macros abut. The free width of a row is shared out equally among its pin channels.
+- North row, west to east: line buffer 0 to 9 in five pairs, weight banks 0 and 1, row store 0 with the pooled
+  vectors. South row: line buffer 10 to 19, weight banks 2 and 3, row store 1 and 2.
+- Soft blockages keep the placer's logic out of the pin channels, which stay free for the SRAM inputs' hold
+  buffers and the routes that leave the pins on M5 to M7.
+- The input stream's 262 pins stand on the west edge in the middle band at 0.288 um on M4, the output stream's 134
+  pins on the east edge at 0.576 um. APB, clocks, resets and test are on the south edge.
+- Signals use M2 to M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The tree is built with ``-max_skew`` 20 ps from LVT buffers, with clock wires estimated on M5. Each SRAM sits behind
+its own clock gate, so once the tree is built the flow moves each SRAM's gate up its branch, one tree buffer at a
+time, until the SRAM's clock pin is about 40 ps ahead of the registers that feed it at SS, with a delay buffer where
+a step overshoots. That offset shrinks to 15 to 31 ps at FF, where the SRAMs' 50 ps hold is met by hold buffers.
+The scan chains are stitched again leaf by leaf after the tree, so that shift links share their clock path.
+Port budgets count from the mean clock arrival, so the SDC is read again after the tree.
+
+Power grid
+----------
+
+========  ======================================  ==========================================================
+Layer     Straps                                  Purpose
+========  ======================================  ==========================================================
+M1, M2    0.018 um rails on every row             cell supply
+M5        0.12 um, 5.4 um pitch                   feeds the rails and the SRAMs' M4 supply pins
+M6        0.288 um, 5.4 um pitch
+M7        0.544 um, 10.8 um pitch
+M8, M9    1.6 um, 8 um pitch                      mesh under the bumps; power only
+========  ======================================  ==========================================================
+
+The package bumps sit on a 50 um array from the die's lower left corner, at (25 + 50i, 25 + 50j) um, VDD where
+i + j is even and VSS where it is odd. Each bump is a 16 um square pad. With each rail's M9 straps 8 um apart, two
+straps of the pad's rail pass under every pad, and the feed points on those straps are the sign-off's power sources
+(``signoff/bumps.toml``, written by ``scripts/bumps.tcl`` from the floorplan).
+
+Static IR drop is linear in current, so 3% at 1.25 times the workload's power is 2.4% at the workload's power, and
+2.4% is the specification's limit at the bench's workload. The SRAMs count at 1.8, 3.2 and 1.2 mW each on top of
+their Liberty power.
