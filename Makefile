@@ -141,3 +141,62 @@ signoff: final reset-x check-floorplan metrics
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
 ci: function model-test reset-x place check-floorplan early final layout-check metrics
+
+# EQUIVALENCE
+# The last netlist of the flow, the final one or else the placed one with its scan chains,
+# against the RTL with scan held off. The check reads its inputs one folder below its own.
+CHECK_THREADS = 4
+EQUIVALENCE = $(BUILD)/eqcheck
+EQUIVALENCE_BUDGET_S = 1800
+CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_LIBS)/asap7sc7p5t_, \
+	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_LIBS)/$(macro).lib)
+CLOCK_GATE_LIB = $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+SCAN_HOLD = scan_en: 0, test_mode: 0
+RESETS_HELD = rst_n: 0, presetn: 0
+# Covers the two synchronizer stages, the logic's own reset stage and the clock gates' latency
+RESET_CYCLES = 8
+
+.PHONY: eqcheck
+eqcheck:
+	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
+	@rm -rf $(EQUIVALENCE)/inputs && mkdir -p $(EQUIVALENCE)/inputs
+	@if [ -f $(RESULTS)/6_final.v ] && [ $(RESULTS)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
+		echo "Netlist: 6_final.v"; cp $(RESULTS)/6_final.v $(EQUIVALENCE)/layout.v; \
+	elif [ -f $(RESULTS)/3_place.odb ]; then \
+		echo "Netlist: 3_place.odb"; cp $(RESULTS)/3_place.odb $(EQUIVALENCE)/layout.odb && \
+		DATABASE=$(EQUIVALENCE)/layout.odb NETLIST=$(EQUIVALENCE)/layout.v \
+			$(LAYOUT_TOOL) -exit -no_init $(PROJECT_ROOT)/scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1; \
+	else \
+		echo "No final or placed layout in $(RESULTS)"; exit 1; \
+	fi
+	@mkdir -p $(EQUIVALENCE)/inputs/synthesis
+	$(call synthesis_stages,$(RTL_PATHS),$$(realpath $(EQUIVALENCE)/inputs/synthesis)) \
+		> $(EQUIVALENCE)/synthesis.log 2>&1 || { tail -20 $(EQUIVALENCE)/synthesis.log; false; }
+	python3 scripts/remove_outputs.py $(EQUIVALENCE)/layout.v $(EQUIVALENCE)/inputs/netlist.v scan_out
+	$(call write_reference,aspp_head,$(CLOCK_GATE_LIB) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
+		> $(EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE)/reference.log; false; }
+	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,inputs/reference.v,inputs/netlist.v,aspp_head,$(CELL_LIBS) $(SRAM_LIBS),clk pclk,$(SCAN_HOLD),$(RESETS_HELD),$(EQUIVALENCE_BUDGET_S),inputs/synthesis/stages)
+	$(call check_equivalence,$$(realpath $(EQUIVALENCE)),job.yaml)
+
+# SCAN SHIFT
+# Shifts a pattern through every chain of the final netlist in scan mode and checks it at the
+# scan outputs, with each chain's length and polarity traced from the same netlist
+SCAN_SHIFT = $(BUILD)/scan_shift
+SCAN_NETLIST = $(RESULTS)/6_final.v
+SCAN_CHAINS = clk:16,pclk:1
+SCAN_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_L.v fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v)
+
+.PHONY: scan-shift
+scan-shift:
+	@mkdir -p $(SCAN_SHIFT)
+	cp $(SCAN_NETLIST) $(SCAN_SHIFT)/netlist.v
+	$(call cell_models,$(SCAN_SHIFT)/cells.v,$(CELL_LIBS)) > $(SCAN_SHIFT)/models.log 2>&1 || { cat $(SCAN_SHIFT)/models.log; false; }
+	python3 scripts/scan_chains.py $(SCAN_SHIFT)/netlist.v --chains $(SCAN_CHAINS) \
+		--plusargs $(SCAN_SHIFT)/chains.f --list $(SCAN_SHIFT)/chains.txt
+	@printf '%s\n' $(SCAN_SHIFT)/cells.v $(SCAN_MODELS) $(SCAN_SHIFT)/netlist.v tests/scan_shift/aspp_head_scan_tb.sv \
+		> $(SCAN_SHIFT)/files.f
+	cd $(PROJECT_ROOT) && $(call scan_simulate,$(SCAN_SHIFT)/files.f -f $(SCAN_SHIFT)/chains.f,aspp_head_scan_tb) \
+		> $(SCAN_SHIFT)/simulation.log 2>&1; status=$$?; cat $(SCAN_SHIFT)/simulation.log; \
+		[ $$status -eq 0 ] && grep -q "SCAN-SHIFT PASS" $(SCAN_SHIFT)/simulation.log
