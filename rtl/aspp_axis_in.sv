@@ -1,4 +1,4 @@
-// Input stream port with a two-entry skid buffer and a registered ready.
+// Input stream port: pin registers, a two-entry buffer behind them and a ready register that counts credits.
 module aspp_axis_in (
   input  logic         clk,
   input  logic         core_reset,
@@ -18,11 +18,18 @@ module aspp_axis_in (
 );
 
   logic         ready;
+
+  // PIN REGISTERS
+  logic         capture_valid;
+  logic [255:0] capture_data;
+  logic         capture_last;
+  logic [2:0]   capture_user;
+
+  // BUFFER
   logic [1:0]   count;
   logic [1:0]   count_next;
   logic         write_pointer;
   logic         read_pointer;
-  logic         push;
   logic         pop;
   logic [255:0] entry_data [2];
   logic [1:0]   entry_last;
@@ -31,20 +38,34 @@ module aspp_axis_in (
   // PORT
   // The reset gate keeps a beat from completing on the edge at which the reset arrives
   assign s_axis_tready = ready & ~port_reset;
-  assign push = s_axis_tvalid & s_axis_tready;
-  assign pop = out_valid & out_ready;
 
-  always_comb begin
-    count_next = count;
-    if (push & ~pop) begin
-      count_next = count + 2'd1;
+  // PIN REGISTERS
+  // The pins go straight into registers, so the stream's short budget inside the block
+  // holds no logic; only the valid bit has the handshake gate ahead of it
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      capture_valid <= 1'b0;
     end
-    else if (pop & ~push) begin
-      count_next = count - 2'd1;
+    else begin
+      capture_valid <= s_axis_tvalid & s_axis_tready;
     end
   end
 
-  // CONTROL
+  always_ff @(posedge clk) begin
+    capture_data <= s_axis_tdata;
+    capture_last <= s_axis_tlast;
+    capture_user <= s_axis_tuser;
+  end
+
+  // BUFFER
+  // Every captured beat is written into the buffer. With the buffer empty the captured
+  // beat is also its head, so it can leave in the cycle after the handshake
+  assign pop = out_valid & out_ready;
+  assign count_next = count + {1'b0, capture_valid} - {1'b0, pop};
+
+  // Ready is a credit from internal state only: a beat accepted under it lands in the pin
+  // registers one edge later and in the buffer the edge after, so it is raised only when the
+  // buffer after this edge, plus a beat that the current ready may still let in, leaves an entry
   always_ff @(posedge clk) begin
     if (core_reset) begin
       ready <= 1'b1;
@@ -53,9 +74,9 @@ module aspp_axis_in (
       read_pointer <= 1'b0;
     end
     else begin
-      ready <= (count_next != 2'd2);
+      ready <= ((count_next + {1'b0, ready}) < 2'd2);
       count <= count_next;
-      if (push) begin
+      if (capture_valid) begin
         write_pointer <= ~write_pointer;
       end
       if (pop) begin
@@ -64,23 +85,20 @@ module aspp_axis_in (
     end
   end
 
-  // ENTRIES
-  // The entry under the write pointer is free whenever ready is high, so it
-  // takes the pins on every such edge and no logic sits ahead of it
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (ready & (write_pointer == i[0])) begin
-        entry_data[i] <= s_axis_tdata;
-        entry_last[i] <= s_axis_tlast;
-        entry_user[i] <= s_axis_tuser;
+      if (capture_valid & (write_pointer == i[0])) begin
+        entry_data[i] <= capture_data;
+        entry_last[i] <= capture_last;
+        entry_user[i] <= capture_user;
       end
     end
   end
 
   // OUTPUT
-  assign out_valid = (count != 2'd0);
-  assign out_data = entry_data[read_pointer];
-  assign out_last = entry_last[read_pointer];
-  assign out_user = entry_user[read_pointer];
+  assign out_valid = capture_valid | (count != 2'd0);
+  assign out_data = (count == 2'd0) ? capture_data : entry_data[read_pointer];
+  assign out_last = (count == 2'd0) ? capture_last : entry_last[read_pointer];
+  assign out_user = (count == 2'd0) ? capture_user : entry_user[read_pointer];
 
 endmodule
