@@ -29,9 +29,9 @@ module aspp_upsampler (
   output logic         upsampler_busy
 );
 
-  // Beats between the first read and their acceptance at the port. The horizontal and result registers
-  // and the port's two entries hold that many, so the stages up to the horizontal one never stall.
-  localparam logic [2:0] BEAT_LIMIT = 3'd4;
+  // Beats between the first read and their acceptance at the port. The horizontal, vertical and result
+  // registers and the port's two entries hold that many, so the stages up to the horizontal one never stall.
+  localparam logic [2:0] BEAT_LIMIT = 3'd5;
 
   // A beat's position and weights, carried down the pipeline
   typedef struct packed {
@@ -103,6 +103,12 @@ module aspp_upsampler (
   logic         horizontal_last;
   logic [2:0]   horizontal_user;
   logic         horizontal_frame_last;
+
+  logic         vertical_valid;
+  logic         vertical_move;
+  logic         vertical_last;
+  logic [2:0]   vertical_user;
+  logic         vertical_frame_last;
   logic [127:0] vertical_data;
 
   logic         result_valid;
@@ -113,7 +119,8 @@ module aspp_upsampler (
 
   // CLOCK GATE
   assign upsampler_busy = active | (entry_valid != 3'd0) | (beat_count != 3'd0) | request_first | request_second
-                        | fetch_first | fetch_second | capture_first | capture_second | horizontal_valid | result_valid
+                        | fetch_first | fetch_second | capture_first | capture_second | horizontal_valid | vertical_valid
+                        | result_valid
                         | (row_release != 2'd0);
   assign gate_enable = upsampler_busy | row_done | core_reset;
 
@@ -320,7 +327,7 @@ module aspp_upsampler (
 
   // HORIZONTAL
   // Weights w and 8-w on the first and second column, w = 1 + 2 b1 + 4 b2
-  assign horizontal_move = horizontal_valid & (~result_valid | result_pop);
+  assign horizontal_move = horizontal_valid & (~vertical_valid | vertical_move);
 
   always_ff @(posedge gated_clock) begin
     if (core_reset) begin
@@ -354,8 +361,10 @@ module aspp_upsampler (
     logic signed [11:0] bottom_sum;
     logic signed [11:0] horizontal_top;
     logic signed [11:0] horizontal_bottom;
-    logic signed [14:0] vertical_top;
-    logic signed [14:0] vertical_bottom;
+    logic signed [12:0] vertical_top;
+    logic signed [12:0] vertical_bottom;
+    logic signed [12:0] vertical_partial;
+    logic signed [11:0] vertical_heavy;
     logic signed [14:0] vertical_sum;
 
     always_ff @(posedge gated_clock) begin
@@ -386,22 +395,50 @@ module aspp_upsampler (
     end
 
     // VERTICAL
-    // Row weights 7, 5, 3, 1, 7, 5 on the upper row for phases 0 to 5, again w = 1 + 2 b1 + 4 b2
-    assign vertical_top = 15'(horizontal_top);
-    assign vertical_bottom = 15'(horizontal_bottom);
+    // Row weights 7, 5, 3, 1, 7, 5 on the upper row for phases 0 to 5, again w = 1 + 2 b1 + 4 b2.
+    // The weight-1 and weight-2 terms are summed here and the weight-4 row is added in the next stage
+    assign vertical_top = 13'(horizontal_top);
+    assign vertical_bottom = 13'(horizontal_bottom);
 
-    assign vertical_sum = vertical_top + vertical_bottom
-                        + ((row_select[0] ? vertical_top : vertical_bottom) <<< 1)
-                        + ((row_select[1] ? vertical_top : vertical_bottom) <<< 2);
+    always_ff @(posedge gated_clock) begin
+      if (horizontal_move) begin
+        vertical_partial <= vertical_top + vertical_bottom + ((row_select[0] ? vertical_top : vertical_bottom) <<< 1);
+        vertical_heavy <= row_select[1] ? horizontal_top : horizontal_bottom;
+      end
+    end
 
+    assign vertical_sum = 15'(vertical_partial) + (15'(vertical_heavy) <<< 2);
     assign vertical_data[8*c +: 8] = 8'(vertical_sum >>> 6);
+  end
+
+  // VERTICAL TAGS
+  assign vertical_move = vertical_valid & (~result_valid | result_pop);
+
+  always_ff @(posedge gated_clock) begin
+    if (core_reset) begin
+      vertical_valid <= 1'b0;
+    end
+    else if (horizontal_move) begin
+      vertical_valid <= 1'b1;
+    end
+    else if (vertical_move) begin
+      vertical_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clock) begin
+    if (horizontal_move) begin
+      vertical_last <= horizontal_last;
+      vertical_user <= horizontal_user;
+      vertical_frame_last <= horizontal_frame_last;
+    end
   end
 
   // RESULT
   assign result_pop = result_valid & out_ready;
 
   always_ff @(posedge gated_clock) begin
-    if (horizontal_move) begin
+    if (vertical_move) begin
       out_data <= vertical_data;
     end
   end
@@ -415,11 +452,11 @@ module aspp_upsampler (
       beat_count <= '0;
     end
     else begin
-      if (horizontal_move) begin
+      if (vertical_move) begin
         result_valid <= 1'b1;
-        result_last <= horizontal_last;
-        result_user <= horizontal_user;
-        result_frame_last <= horizontal_frame_last;
+        result_last <= vertical_last;
+        result_user <= vertical_user;
+        result_frame_last <= vertical_frame_last;
       end
       else if (result_pop) begin
         result_valid <= 1'b0;
