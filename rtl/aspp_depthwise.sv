@@ -77,10 +77,17 @@ module aspp_depthwise
   logic         stage2_centre;
   logic         stage2_rate_end;
   logic         stage3_valid;
+  logic         stage3_half;
   logic         stage3_first;
+  logic         stage3_centre;
   logic         stage3_rate_end;
+  logic         stage4_valid;
+  logic         stage4_first;
+  logic         stage4_rate_end;
   logic [127:0] weight_current;
   logic [127:0] weight_next;
+  logic [127:0] operand_tap;
+  logic [127:0] operand_weight;
   logic [15:0]  product [16];
   logic [18:0]  lane_front [16];      // a lane's two sums, the halves in turn
   logic [18:0]  lane_back [16];
@@ -136,6 +143,7 @@ module aspp_depthwise
   assign datapath_enable = ((phase == PHASE_TAP) & tap_valid)
                          | stage2_valid
                          | stage3_valid
+                         | stage4_valid
                          | read_pending
                          | (phase == PHASE_REQUANT)
                          | (requant_valid != 6'd0);
@@ -226,7 +234,7 @@ module aspp_depthwise
         end
       endcase
 
-      if (stage3_valid & stage3_rate_end) begin
+      if (stage4_valid & stage4_rate_end) begin
         lanes_final <= 1'b1;
       end
 
@@ -257,11 +265,13 @@ module aspp_depthwise
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
     end
     else begin
       stage1_valid <= tap_accept;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
     end
   end
 
@@ -274,8 +284,12 @@ module aspp_depthwise
     stage2_first <= stage1_first;
     stage2_centre <= stage1_centre;
     stage2_rate_end <= stage1_rate_end;
+    stage3_half <= stage2_half;
     stage3_first <= stage2_first;
+    stage3_centre <= stage2_centre;
     stage3_rate_end <= stage2_rate_end;
+    stage4_first <= stage3_first;
+    stage4_rate_end <= stage3_rate_end;
   end
 
   // WEIGHTS
@@ -290,11 +304,21 @@ module aspp_depthwise
     end
   end
 
-  // MULTIPLY
+  // OPERANDS
+  // The tap register sits at the line buffer's bank select, so its word is taken here
+  // before the multiply rather than carried across the block into it
   always_ff @(posedge datapath_clock) begin
     if (stage2_valid) begin
+      operand_tap <= read_data;
+      operand_weight <= weight_current;
+    end
+  end
+
+  // MULTIPLY
+  always_ff @(posedge datapath_clock) begin
+    if (stage3_valid) begin
       for (int i = 0; i < 16; i++) begin
-        product[i] <= 16'($signed(read_data[8*i +: 8]) * $signed(weight_current[8*i +: 8]));
+        product[i] <= 16'($signed(operand_tap[8*i +: 8]) * $signed(operand_weight[8*i +: 8]));
       end
     end
   end
@@ -303,9 +327,9 @@ module aspp_depthwise
   // The halves alternate tap by tap, so a lane's two sums rotate through its
   // adder; after a rate's last tap the front holds half 0 and the back half 1
   always_ff @(posedge datapath_clock) begin
-    if (stage3_valid) begin
+    if (stage4_valid) begin
       for (int i = 0; i < 16; i++) begin
-        lane_back[i] <= (stage3_first ? 19'd0 : lane_front[i]) + {{3{product[i][15]}}, product[i]};
+        lane_back[i] <= (stage4_first ? 19'd0 : lane_front[i]) + {{3{product[i][15]}}, product[i]};
         lane_front[i] <= lane_back[i];
       end
     end
@@ -341,9 +365,8 @@ module aspp_depthwise
   end
 
   always_comb begin
-    round_value = 31'd0;
-    if (sum_shift != 5'd0) begin
-      round_value[sum_shift - 5'd1] = 1'b1;
+    for (int i = 0; i < 31; i++) begin
+      round_value[i] = (sum_shift == 5'(i + 1));
     end
     shifted = $signed(scaled) >>> scaled_shift;
     if (($signed(shifted) > 42'sd127)) begin
@@ -398,17 +421,27 @@ module aspp_depthwise
   end
 
   // ACTIVATION STORE
+  // Each write compares against constant indices rather than using a variable index on the left,
+  // since one RTL reader of the checks mis-reads such writes
   always_ff @(posedge datapath_clock) begin
-    if (tap_accept & tap_first) begin
-      info[fill_pointer] <= tap_info;
-    end
-    if (stage2_valid & stage2_centre) begin
-      for (int i = 0; i < 16; i++) begin
-        activation[fill_pointer][16*stage2_half + i] <= read_data[8*i +: 8];
+    for (int b = 0; b < 2; b++) begin
+      if (tap_accept & tap_first & (fill_pointer == b[0])) begin
+        info[b] <= tap_info;
       end
-    end
-    if (requant_valid[5]) begin
-      activation[fill_pointer][7'd32 + result_element] <= result;
+
+      for (int h = 0; h < 2; h++) begin
+        if (stage3_valid & stage3_centre & (stage3_half == h[0]) & (fill_pointer == b[0])) begin
+          for (int i = 0; i < 16; i++) begin
+            activation[b][16*h + i] <= operand_tap[8*i +: 8];
+          end
+        end
+      end
+
+      for (int e = 0; e < 96; e++) begin
+        if (requant_valid[5] & (result_element == 7'(e)) & (fill_pointer == b[0])) begin
+          activation[b][32 + e] <= result;
+        end
+      end
     end
   end
 
