@@ -172,7 +172,7 @@ eqcheck:
 		echo "No final or placed layout in $(RESULTS)"; exit 1; \
 	fi
 	@mkdir -p $(EQUIVALENCE)/inputs/synthesis
-	$(call synthesis_stages,$(RTL_PATHS),$$(realpath $(EQUIVALENCE)/inputs/synthesis)) \
+	( $(call synthesis_stages,$(RTL_PATHS),$$(realpath $(EQUIVALENCE)/inputs/synthesis)) ) \
 		> $(EQUIVALENCE)/synthesis.log 2>&1 || { tail -20 $(EQUIVALENCE)/synthesis.log; false; }
 	python3 scripts/remove_outputs.py $(EQUIVALENCE)/layout.v $(EQUIVALENCE)/inputs/netlist.v scan_out
 	$(call write_reference,aspp_head,$(CLOCK_GATE_LIB) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
