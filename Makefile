@@ -174,6 +174,8 @@ eqcheck:
 	@mkdir -p $(EQUIVALENCE)/inputs/synthesis
 	( $(call synthesis_stages,$(RTL_PATHS),$$(realpath $(EQUIVALENCE)/inputs/synthesis)) ) \
 		> $(EQUIVALENCE)/synthesis.log 2>&1 || { tail -20 $(EQUIVALENCE)/synthesis.log; false; }
+	@cmp -s $(RESULTS)/1_2_yosys.v $(EQUIVALENCE)/inputs/synthesis/netlist.v || \
+		echo "Note: the layout's synthesized netlist differs from a synthesis of the RTL as it stands"
 	python3 scripts/remove_outputs.py $(EQUIVALENCE)/layout.v $(EQUIVALENCE)/inputs/netlist.v scan_out
 	$(call write_reference,aspp_head,$(CLOCK_GATE_LIB) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
 		> $(EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE)/reference.log; false; }
