@@ -25,6 +25,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The reset synchronizers keep their borders, so their test-mode bypass stays a multiplexer of its
+# own that case analysis can hold, instead of merging into the clock-gate enables and resets
+set_keep_hierarchy -ports aspp_reset_sync
+
 # DESIGN
 read_rtl -top aspp_head {*}$sources
 link_design
