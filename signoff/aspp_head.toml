@@ -49,12 +49,6 @@ modes = ["func"]
 reason = "outside pins, each taken in by a two-stage synchronizer on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes the reset pins straight to the logic so that scan controls them"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request_level"]
 reason = "APB request level, pclk to clk"
