@@ -10,4 +10,5 @@ Run  Record                      Stage reached   WNS (ps)  TNS (ns)  Hold      O
                                                                      (ps)                                 (um2)
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
 1    `001_first_pass.rst`        GDS             -15.5     -0.024    -7.7      0         0      99,786    95,001
+2    `002_sram_clocks.rst`       GDS             -62.0     -10.4     -5.6      0         0      96,815    95,001
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
