@@ -10,6 +10,8 @@ module aspp_column (
 
   logic signed [7:0]  weight [8];
   logic signed [7:0]  activation [8];
+  logic signed [7:0]  weight_operand [8];
+  logic signed [7:0]  activation_operand [8];
   logic signed [15:0] product [8];
   logic signed [16:0] pair_sum [4];
   logic signed [18:0] sum;
@@ -21,10 +23,20 @@ module aspp_column (
     end
   end
 
+  // OPERANDS
+  // Registered next to the multipliers, so that the multiply starts from a local register and not
+  // from the weight memory's word or the activation broadcast
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < 8; k++) begin
+      weight_operand[k] <= weight[k];
+      activation_operand[k] <= activation[k];
+    end
+  end
+
   // MULTIPLY
   always_ff @(posedge clock) begin
     for (int k = 0; k < 8; k++) begin
-      product[k] <= weight[k] * activation[k];
+      product[k] <= weight_operand[k] * activation_operand[k];
     end
   end
 

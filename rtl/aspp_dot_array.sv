@@ -21,6 +21,9 @@ module aspp_dot_array #(
   logic        array_clock;
   logic        working;
   logic [63:0] activations;
+  logic        operand_valid;
+  logic        operand_first;
+  logic        operand_last;
   logic        multiply_valid;
   logic        multiply_first;
   logic        multiply_last;
@@ -35,7 +38,7 @@ module aspp_dot_array #(
   logic        acc_last;
 
   // CLOCK GATE
-  assign working = step_valid | multiply_valid | tree_valid | sum_valid | acc_valid | acc_done;
+  assign working = step_valid | operand_valid | multiply_valid | tree_valid | sum_valid | acc_valid | acc_done;
 
   aspp_clock_gate u_clock_gate (
     .clock       (clk),
@@ -52,6 +55,7 @@ module aspp_dot_array #(
   // STEP FLAGS
   always_ff @(posedge array_clock) begin
     if (core_reset) begin
+      operand_valid <= 1'b0;
       multiply_valid <= 1'b0;
       tree_valid <= 1'b0;
       sum_valid <= 1'b0;
@@ -59,7 +63,8 @@ module aspp_dot_array #(
       acc_done <= 1'b0;
     end
     else begin
-      multiply_valid <= step_valid;
+      operand_valid <= step_valid;
+      multiply_valid <= operand_valid;
       tree_valid <= multiply_valid;
       sum_valid <= tree_valid;
       acc_valid <= sum_valid;
@@ -68,8 +73,10 @@ module aspp_dot_array #(
   end
 
   always_ff @(posedge array_clock) begin
-    multiply_first <= step_first;
-    multiply_last <= step_last;
+    operand_first <= step_first;
+    operand_last <= step_last;
+    multiply_first <= operand_first;
+    multiply_last <= operand_last;
     tree_first <= multiply_first;
     tree_last <= multiply_last;
     sum_first <= tree_first;

@@ -87,6 +87,9 @@ module aspp_pool (
   logic [6:0]          mac_output;
   logic [1:0]          mac_chunk;
   logic                consume;
+  logic                multiply_valid;
+  logic                multiply_first;
+  logic                multiply_last;
   logic                tree_valid;
   logic                tree_first;
   logic                tree_last;
@@ -349,6 +352,7 @@ module aspp_pool (
     if (core_reset) begin
       mac_output <= '0;
       mac_chunk <= '0;
+      multiply_valid <= 1'b0;
       tree_valid <= 1'b0;
       sum_valid <= 1'b0;
       acc_valid <= 1'b0;
@@ -364,7 +368,8 @@ module aspp_pool (
       if (consume) begin
         mac_chunk <= mac_chunk + 1'b1;
       end
-      tree_valid <= consume;
+      multiply_valid <= consume;
+      tree_valid <= multiply_valid;
       sum_valid <= tree_valid;
       acc_valid <= sum_valid;
       mac_done <= acc_valid && acc_last;
@@ -372,8 +377,10 @@ module aspp_pool (
   end
 
   always_ff @(posedge clk) begin
-    tree_first <= mac_chunk == 2'd0;
-    tree_last <= mac_chunk == 2'd3;
+    multiply_first <= mac_chunk == 2'd0;
+    multiply_last <= mac_chunk == 2'd3;
+    tree_first <= multiply_first;
+    tree_last <= multiply_last;
     sum_first <= tree_first;
     sum_last <= tree_last;
     acc_first <= sum_first;

@@ -56,7 +56,7 @@ module aspp_sequencer
   localparam int FETCH_SHIFT = $clog2(8 / COLUMNS);
   localparam int LAYER_SHIFT = 2 + $clog2(GROUPS);
   localparam int COLUMN_SHIFT = $clog2(COLUMNS);
-  localparam int DRAIN_CYCLES = 16;
+  localparam int DRAIN_CYCLES = 20;
 
   logic                  active;
   logic [TIME_WIDTH-1:0] cycle;
@@ -165,10 +165,11 @@ module aspp_sequencer
   end
 
   // PARAMETER READS
-  // Branch records are read four cycles ahead of their group's transfer, in a cycle that leaves
+  // A group's records must reach the requantizer before its accumulators, seven cycles after its last
+  // step, and stay until then. Branch records are read four cycles after that step, in a cycle that leaves
   // banks 0 and 1 free; projection records wait for a bank 2 or 3 cycle that the depthwise unit leaves
-  assign branch_trigger = active && cycle[1:0] == 2'd0 && cycle >= TIME_WIDTH'(4) && cycle <= TIME_WIDTH'(BRANCH_CYCLES);
-  assign projection_trigger = active && !branch_phase && projection_cycle[4:0] == 5'd3;
+  assign branch_trigger = active && cycle[1:0] == 2'd2 && cycle >= TIME_WIDTH'(6) && cycle <= TIME_WIDTH'(BRANCH_CYCLES + 2);
+  assign projection_trigger = active && !branch_phase && projection_cycle[4:0] == 5'd4;
   assign branch_base = 8'((cycle[TIME_WIDTH-1:2] - 1'b1) << COLUMN_SHIFT);
   assign projection_base = 8'(projection_group << COLUMN_SHIFT);
   assign trigger_base = branch_trigger ? branch_base : projection_base;
