@@ -62,8 +62,13 @@ module aspp_requant #(
   logic                     total_projection;
   logic [7:0]               total_index;
 
-  logic signed [8:0]        mult_low [LANES];
-  logic signed [8:0]        mult_high [LANES];
+  logic signed [4:0]        nibble [LANES][4];
+  logic signed [29:0]       partial [LANES][4];
+  logic [4:0]               partial_shift [LANES];
+  logic                     partial_valid;
+  logic                     partial_projection;
+  logic [7:0]               partial_index;
+
   logic signed [34:0]       product_low [LANES];
   logic signed [34:0]       product_high [LANES];
   logic [4:0]               product_shift [LANES];
@@ -180,22 +185,35 @@ module aspp_requant #(
   end
 
   // MULTIPLY
-  // The unsigned multiplier is split in two bytes, each a signed nine-bit operand
+  // The unsigned multiplier is split in four nibbles, each a signed five-bit operand, and the
+  // two products of each byte are added in the next stage
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      mult_low[l] = {1'b0, total_mult[l][7:0]};
-      mult_high[l] = {1'b0, total_mult[l][15:8]};
+      for (int n = 0; n < 4; n++) begin
+        nibble[l][n] = {1'b0, total_mult[l][4*n +: 4]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      product_low[l] <= total[l] * mult_low[l];
-      product_high[l] <= total[l] * mult_high[l];
-      product_shift[l] <= total_shift[l];
+      for (int n = 0; n < 4; n++) begin
+        partial[l][n] <= total[l] * nibble[l][n];
+      end
+      partial_shift[l] <= total_shift[l];
     end
-    product_projection <= total_projection;
-    product_index <= total_index;
+    partial_projection <= total_projection;
+    partial_index <= total_index;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      product_low[l] <= 35'(partial[l][0]) + (35'(partial[l][1]) <<< 4);
+      product_high[l] <= 35'(partial[l][2]) + (35'(partial[l][3]) <<< 4);
+      product_shift[l] <= partial_shift[l];
+    end
+    product_projection <= partial_projection;
+    product_index <= partial_index;
   end
 
   // ROUND
@@ -217,12 +235,14 @@ module aspp_requant #(
   always_ff @(posedge clk) begin
     if (core_reset) begin
       total_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
       rounded_valid <= 1'b0;
     end
     else begin
       total_valid <= serial_count != 3'd0;
-      product_valid <= total_valid;
+      partial_valid <= total_valid;
+      product_valid <= partial_valid;
       rounded_valid <= product_valid;
     end
   end
