@@ -56,8 +56,10 @@ module aspp_pool (
   logic [5:0]          mean_count;
   logic                mean_issue;
   logic signed [19:0]  mean_sum;
-  logic signed [8:0]   recip_low;
-  logic signed [8:0]   recip_high;
+  logic signed [4:0]   recip_nibble [4];
+  logic signed [23:0]  mean_partial [4];
+  logic                mean_partial_valid;
+  logic                mean_partial_last;
   logic signed [28:0]  mean_low;
   logic signed [28:0]  mean_high;
   logic                mean_low_valid;
@@ -207,19 +209,29 @@ module aspp_pool (
   end
 
   // MEANS
-  // One multiplier, one channel a cycle, in two byte halves of the reciprocal
+  // One channel a cycle, multiplied by the four nibbles of the reciprocal, and the two products of
+  // each byte added in the next stage
   assign mean_sum = sums_shift[19:0];
-  assign recip_low = {1'b0, recip[7:0]};
-  assign recip_high = {1'b0, recip[15:8]};
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      recip_nibble[n] = {1'b0, recip[4*n +: 4]};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    mean_low <= mean_sum * recip_low;
-    mean_high <= mean_sum * recip_high;
+    for (int n = 0; n < 4; n++) begin
+      mean_partial[n] <= mean_sum * recip_nibble[n];
+    end
+    mean_low <= 29'(mean_partial[0]) + (29'(mean_partial[1]) <<< 4);
+    mean_high <= 29'(mean_partial[2]) + (29'(mean_partial[3]) <<< 4);
     mean_scaled <= 21'((37'(mean_low) + (37'(mean_high) <<< 8) + 37'sd32768) >>> 16);
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
+      mean_partial_valid <= 1'b0;
+      mean_partial_last <= 1'b0;
       mean_low_valid <= 1'b0;
       mean_low_last <= 1'b0;
       mean_product_valid <= 1'b0;
@@ -227,8 +239,10 @@ module aspp_pool (
       means_ready <= 1'b0;
     end
     else begin
-      mean_low_valid <= mean_issue;
-      mean_low_last <= mean_count == 6'd31;
+      mean_partial_valid <= mean_issue;
+      mean_partial_last <= mean_count == 6'd31;
+      mean_low_valid <= mean_partial_valid;
+      mean_low_last <= mean_partial_last;
       mean_product_valid <= mean_low_valid;
       mean_product_last <= mean_low_valid && mean_low_last;
       if (vector_done) begin
