@@ -25,6 +25,14 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# POWER
+# The power run loads its weights at the specified APB clock; the bench's other
+# runs load them ten times faster to stay short
+[power]
+workload = "test=workload +load_period_ns=10"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # MODES
 [[mode]]
 name = "func"
