@@ -137,10 +137,13 @@ metrics: $(STAMPS)/final
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/grid_tracks.tcl
 
 # The whole sign-off, from a clean build to GDS
-signoff: final reset-x check-floorplan metrics
-	signoff run $(SIGNOFF_CONFIG) -j 8
+# The project's own scripts run even where the command fails, and either failure fails the target
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift eqcheck; own=$$?; \
+	test $$status -eq 0 -a $$own -eq 0
 
-ci: function model-test reset-x place check-floorplan early final layout-check metrics
+ci: function model-test reset-x place check-floorplan early final layout-check metrics scan-shift eqcheck
 
 # EQUIVALENCE
 # The last netlist of the flow, the final one or else the placed one with its scan chains,
