@@ -78,7 +78,14 @@ if {$mode eq "shift"} {
 # INPUT STREAM
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
 set_input_delay {*}$core_outside -max $input_stream_delay $stream_inputs
-set_input_delay {*}$core_outside -min 0 $stream_inputs
+# The layout flow repairs the stream's hold 5 ps beyond its usual margin, since the capture
+# registers' hold at FF came out 1 ps short in sign-off with the usual margin alone. Each ps of
+# hold at FF costs about two of setup at SS on these paths, so the extra margin stays small.
+set stream_hold_delay 0
+if {$mode eq "flow"} {
+    set stream_hold_delay -5
+}
+set_input_delay {*}$core_outside -min $stream_hold_delay $stream_inputs
 set_output_delay {*}$core_outside -max $ready_delay [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
@@ -104,17 +111,19 @@ set_input_delay {*}$apb_outside -max $apb_test_delay [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
 if {$mode ne "shift"} {
-    set bypassed [get_cells -filter "ref_name =~ fakeram* || ref_name =~ ICG*"]
-    foreach register [all_registers] {
-        if {![string match u_core_reset_sync.stage_first* [get_full_name $register]]} {
-            lappend bypassed $register
+    foreach {reset_port synchronizer} {rst_n u_core_reset_sync presetn u_apb_reset_sync} {
+        set bypassed [get_cells -filter "ref_name =~ fakeram* || ref_name =~ ICG*"]
+        foreach register [all_registers] {
+            if {![string match $synchronizer?stage_first* [get_full_name $register]]} {
+                lappend bypassed $register
+            }
         }
+        # test_mode holds the reset synchronizers' bypass off, so each reset pin reaches only its
+        # synchronizer's first stage. Synthesis builds the bypass multiplexer with a consensus term,
+        # the pin AND the synchronized reset, which the case analysis does not block, so those
+        # paths are cut here.
+        set_false_path -from [get_ports $reset_port] -to [concat $bypassed [all_outputs]]
     }
-    # test_mode holds the reset synchronizers' bypass off, so the core reset pin reaches only its
-    # synchronizer's first stage. Synthesis folds the core bypass multiplexer into other gates, where
-    # the case analysis no longer blocks it, so those paths are cut here. The APB bypass stays a
-    # multiplexer, which the case analysis blocks.
-    set_false_path -from [get_ports rst_n] -to [concat $bypassed [all_outputs]]
 }
 
 # TEST
