@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CON
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 FLOORPLAN_INPUTS = $(CONFIG) $(PROJECT_ROOT)/tools/tools.mk $(SDC) \
 	$(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
-PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl place_repair.tcl)
+PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl port_cells.tcl place_repair.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_setup.tcl cts_repair.tcl)
 
 # Runs the recipe only when the content of the inputs differs from that of the last run

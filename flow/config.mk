@@ -39,6 +39,7 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/port_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 
 # CLOCK TREE
