@@ -35,7 +35,7 @@ define when_changed
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final bumps check-floorplan clock-report picture FORCE
+.PHONY: synth floorplan place cts route final eco bumps check-floorplan clock-report picture FORCE
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
@@ -63,6 +63,31 @@ $(STAMPS)/route: $(STAMPS)/cts FORCE
 
 $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call when_changed,$<,$(ORFS) do-finish do-gds)
+
+# ECO
+# A round of setup and hold repair on the final layout, timed with sign-off's own extraction of it,
+# rerouted incrementally. It runs in a flow variant of its own, which keeps its database, DEF and GDS
+# apart from the final layout's.
+ECO_RESULTS = $(BUILD)/flow/results/asap7/aspp_head/eco
+ECO_VARS = $(BUILD)/flow/objects/asap7/aspp_head/eco/vars.sh
+ECO_PARASITICS = $(BUILD)/signoff/eco_parasitics/parasitics
+eco: $(STAMPS)/eco
+
+# Sign-off extracts a copy of the final layout, since a run empties the folder that it writes
+ECO_INPUT = $(BUILD)/snapshots/eco_input
+$(ECO_PARASITICS)/SS.spef: $(STAMPS)/final
+	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT)
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(ECO_INPUT)/
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_parasitics
+
+$(STAMPS)/eco: $(STAMPS)/final $(ECO_PARASITICS)/SS.spef FORCE
+	$(call when_changed,$< $(PROJECT_ROOT)/flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef,\
+		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(ECO_RESULTS)/ && \
+		$(ORFS) FLOW_VARIANT=eco vars > /dev/null && mkdir -p $(BUILD)/flow/logs/asap7/aspp_head/eco $(BUILD)/flow/reports/asap7/aspp_head/eco && \
+		bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(ECO_VARS) && ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl' \
+			> $(BUILD)/flow/logs/asap7/aspp_head/eco/7_eco.log 2>&1 && \
+		$(ORFS) FLOW_VARIANT=eco do-gds)
 
 # POWER SOURCES
 bumps: $(STAMPS)/floorplan
