@@ -126,7 +126,7 @@ FORCE:
 
 # RESET CHECK
 # No control output is unknown once both resets have acted, from an all-unknown start
-RESET_CHECK_MODELS = $(addprefix tb/models/,fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v ICGx2_ASAP7_75t_L.v)
+RESET_CHECK_MODELS = $(addprefix tb/models/,fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v ICGx2_ASAP7_75t_L.v INVx1_ASAP7_75t_L.v AO22x1_ASAP7_75t_L.v)
 .PHONY: reset-x
 reset-x:
 	@mkdir -p $(BUILD)/reset_x

@@ -110,22 +110,6 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max $apb_test_delay [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
 
-if {$mode ne "shift"} {
-    foreach {reset_port synchronizer} {rst_n u_core_reset_sync presetn u_apb_reset_sync} {
-        set bypassed [get_cells -filter "ref_name =~ fakeram* || ref_name =~ ICG*"]
-        foreach register [all_registers] {
-            if {![string match $synchronizer?stage_first* [get_full_name $register]]} {
-                lappend bypassed $register
-            }
-        }
-        # test_mode holds the reset synchronizers' bypass off, so each reset pin reaches only its
-        # synchronizer's first stage. Synthesis builds the bypass multiplexer with a consensus term,
-        # the pin AND the synchronized reset, which the case analysis does not block, so those
-        # paths are cut here.
-        set_false_path -from [get_ports $reset_port] -to [concat $bypassed [all_outputs]]
-    }
-}
-
 # TEST
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]

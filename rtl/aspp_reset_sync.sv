@@ -7,14 +7,22 @@ module aspp_reset_sync (
   output logic reset
 );
 
+  logic pin_reset;
+  logic normal_select;
   logic stage_first;
   logic stage_second;
   logic stage_logic;
+  logic stage_port;
+
+  INVx1_ASAP7_75t_L u_pin_cell (
+    .A (reset_n_in),
+    .Y (pin_reset)
+  );
 
   // Assertion is synchronized too, so that clock-gate enables, synchronous
   // resets and port gates never change between clock edges
   always_ff @(posedge clock) begin
-    stage_first <= ~reset_n_in;
+    stage_first <= pin_reset;
     stage_second <= stage_first;
   end
 
@@ -25,8 +33,30 @@ module aspp_reset_sync (
     stage_logic <= stage_second;
   end
 
-  // Test mode takes the pin directly, so scan can control the reset
-  assign port_reset = test_mode ? ~reset_n_in : stage_second | stage_logic;
-  assign reset = test_mode ? ~reset_n_in : stage_logic;
+  assign stage_port = stage_second | stage_logic;
+
+  // TEST-MODE BYPASS
+  // Kit cells kept as they are, so that synthesis cannot fold the pin into
+  // other terms where holding test_mode at 0 no longer blocks it
+  INVx1_ASAP7_75t_L u_test_mode_cell (
+    .A (test_mode),
+    .Y (normal_select)
+  );
+
+  AO22x1_ASAP7_75t_L u_logic_select_cell (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (normal_select),
+    .B2 (stage_logic),
+    .Y  (reset)
+  );
+
+  AO22x1_ASAP7_75t_L u_port_select_cell (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (normal_select),
+    .B2 (stage_port),
+    .Y  (port_reset)
+  );
 
 endmodule
