@@ -41,6 +41,9 @@ set_false_path -from [get_ports {rst_n presetn}]
 # Clock gates stay, the ones that are always open in some build too
 set_dont_touch [get_cells -hierarchical *u_cell]
 
+# The reset synchronizers' test-mode bypass cells stay as instantiated
+set_dont_touch [get_cells -hierarchical {*u_pin_cell *u_test_mode_cell *u_logic_select_cell *u_port_select_cell}]
+
 # SYNTHESIS
 synthesize -effort high
 
