@@ -68,7 +68,7 @@ reason = "core acknowledge level, clk to pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.stage_logic"]
+from = ["u_core_reset_sync/stage_logic"]
 reason = "core reset state, clk to pclk, so the APB side answers with PSLVERR while the core is in reset"
 
 [[crossing]]
