@@ -50,10 +50,10 @@ $(STAMPS)/synth: FORCE
 	$(call when_changed,$(RTL_PATHS) $(SDC) $(SYNTHESIS_SCRIPT),$(call synthesize,$(BUILD)/synth/aspp_head.v,$(BUILD)/synth,$(RTL_PATHS)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; false; })
 
 $(STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call when_changed,$< $(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && rm -f $(RESULTS)/2_floorplan.odb.def && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan 2_floorplan.odb.def)
+	$(call when_changed,$< $(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && rm -f $(RESULTS)/2_floorplan.odb.def && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan && $(ORFS) 2_floorplan.odb.def)
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	$(call when_changed,$< $(PLACE_INPUTS),rm -f $(RESULTS)/3_place.odb.def && $(ORFS) do-place 3_place.odb.def)
+	$(call when_changed,$< $(PLACE_INPUTS),rm -f $(RESULTS)/3_place.odb.def && $(ORFS) do-place && $(ORFS) 3_place.odb.def)
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call when_changed,$< $(CTS_INPUTS),$(ORFS) do-cts)

@@ -42,7 +42,8 @@ First review
      - SRAM clock pins on a balanced subtree of their own; hold buffers budgeted in size and channels; hold
        repaired with a margin; offsets measured at SS and FF.
      - first clock-tree run's offset and skew report; sign-off hold at FF in both modes
-     - run 2: SRAMs 28.5 to 49.4 ps ahead at SS, 15 to 31 ps at FF; FF hold open, see run 2
+     - hold at FF met in both modes (sign-off on run 4); the SRAM offsets miss the plan's 30 to 50 ps on line
+       buffers 0 to 8, listed as open
    * - TREADY, TVALID and PREADY completed a transfer on the reset edge.
      - medium
      - The three handshake outputs are ANDed with their domain's synchronized reset, which is a register, so no
@@ -58,12 +59,12 @@ First review
      - medium
      - COLUMNS is chosen on the placed count; the locked cell count is a ceiling only.
      - trial synthesis and placement counts in ``runs/``
-     - run 1 and run 2 counts in ``runs/``; planned size corrected to about 97,000
+     - counts of runs 1 to 4 in ``runs/``; planned size corrected to about 97,000
    * - Core sized from Liberty areas instead of LEF footprints.
      - low
      - Core sized from the LEF footprints (45,031 um2) and the tap cells.
      - the floorplan check script on the placed design
-     - passes: 61.7% at the floorplan (run 1)
+     - 62.7% at the floorplan of the frozen RTL (run 4), from a core sized at 62.0%
 
 Second set of cases
 -------------------
@@ -83,7 +84,7 @@ Second set of cases
      - Both resets assert and release through a two-stage synchronizer on their own clock; the minimum reset
        length counts the synchronizer and the gate's latch.
      - ``reset_core``, ``reset_sweep``; the reset crossing in sign-off
-     - passes (bench, commit 423a317); crossings not yet judged
+     - passes (bench, commit 423a317; crossings in sign-off on run 4)
    * - With small maps the next frame's sums overwrite the means that the pooling layer still reads.
      - high
      - A frame's last pixel is not accepted while the pooling unit holds the means of an earlier frame.
@@ -105,4 +106,4 @@ Second set of cases
      - Port budgets count from the mean clock arrival; the input registers sit at the west edge on an early
        branch of the tree; insertion and skew at the port registers are measured after the tree.
      - the clock-tree run's port-register report; sign-off port budgets
-     - port registers within 7 ps of the mean arrival at SS (run 2); sign-off port budgets not yet judged
+     - port registers within 5 ps of the mean arrival (run 4); TREADY 4.6 ps short at SS, listed as open
