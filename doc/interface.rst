@@ -87,10 +87,11 @@ A row is counted as long once, when its tlast arrives. A frame is complete after
 completes the H-th row closes the frame even without ``tlast``; a ``tlast`` that is missing on that beat is not an
 error. After a short row the next beat starts the next row. Every frame start gives exactly one output frame.
 
-``s_axis_tready`` is low while the line buffer has no free row slot, before a frame's last pixel while the
-pooling unit still holds the channel means of an earlier frame (see "Pooled vectors" in the plan), while two
-frames are in the line buffer and a beat would open a third, and while the core is in reset. It is driven by a register ANDed with the synchronized
-core reset.
+Each beat is captured in registers at the pins and then held in a two-entry buffer. ``s_axis_tready`` is a register
+that falls once that buffer cannot take another beat. The buffer fills while the line buffer has no free row slot,
+before a frame's last pixel while the pooling unit still holds the channel means of an earlier frame (see "Pooled
+vectors" in the plan), and while two frames are in the line buffer and a beat would open a third.
+``s_axis_tready`` is also low while the core is in reset.
 
 Output stream
 -------------

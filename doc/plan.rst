@@ -156,7 +156,7 @@ Units
 =================  ==================  ==========================================================================
 Instance           Module              Job
 =================  ==================  ==========================================================================
-u_axis_in          aspp_axis_in        two-entry skid buffer with a registered TREADY
+u_axis_in          aspp_axis_in        pin registers, a two-entry buffer and a registered TREADY
 u_line_writer      aspp_line_writer    frame normalization, row slots in rotation, channel sums for pooling
 u_line_buffer      aspp_line_buffer    20 SRAMs of 256 x 128, bank select and tap register
 u_tap_fetcher      aspp_tap_fetcher    54 taps a pixel, zeros outside the map without a read
@@ -238,8 +238,10 @@ The size parameter is set from the throughput goal, not from the cell count. Onl
 64 output channels of a group, and the goal of 384 cycles a pixel needs 8. At 8 columns the first synthesis gave
 82,892 cells with 16,607 registers, and the first routed run ended at 99,786 cells (run 1), of which 7,230 were
 hold buffers. With the scan chains stitched along the clock tree's leaves the second run ended at 96,815 (run 2).
-The planned 82,000 placed cells is therefore corrected to about 97,000 at 8 columns. Nothing was added or removed
-to reach a size. The sign-off runs fit about 110,000 synthesized cells on this machine, which leaves room.
+After the arithmetic stages were pipelined, synthesis gives 85,000 to 89,000 cells with 19,017 registers, and run 4
+ends at 97,479 placed standard cells. The planned 82,000 placed cells is therefore corrected to about 97,000 at 8
+columns. Nothing was added or removed to reach a size. The sign-off runs fit about 110,000 synthesized cells on
+this machine, which leaves room.
 
 Floorplan
 ---------
@@ -252,7 +254,12 @@ not used. The first synthesis gave 13,480 um2 of cells and about 11,900 taps of 
 - height = sqrt(94,932 / 1.4) = 260.4 um, width = 364.6 um
 
 Rounded up to the site (0.054 um) and row (0.27 um) grid, the core is 364.608 x 260.55 um, at 1.08 um from each die
-edge for the pins, so the die is 366.768 x 262.71 um. The floorplan check reads 61.7% at the floorplan.
+edge for the pins, so the die is 366.768 x 262.71 um (96,354 um2).
+
+RTL freeze. The RTL is frozen at the commit of run 4, and the outline above is fixed with it. The pipelining
+after the first synthesis grew the cells and taps to 14,489 um2, so the frozen RTL fills this core to 62.7% at the
+floorplan. A core sized again to 62.0% (runs 5 and 6) placed the TREADY path far worse, so the outline stays.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 - The SRAMs stand in a north and a south row, each 84 um tall, which leaves a middle band of 92.6 um for the logic.
 - Facing pairs share one pin channel (MY and R0 in the north, R180 and MX in the south), so the read data of both
