@@ -115,24 +115,24 @@ Registers
 
 All registers are in the core domain and are reset by the core reset. Offsets are byte addresses.
 
-======  ===========  ======  ========================================================================
-Offset  Name         Access  Fields
-======  ===========  ======  ========================================================================
-0x000   ID           RO      31:8 0x415350, 7:0 COLUMNS
-0x004   CTRL         RW      0 ENABLE (reset 0)
-0x008   STATUS       RO      0 IDLE, 1 FRAME_OPEN, 2 ARRAY_BUSY, 3 OUTPUT_BUSY
-0x00C   MAP_SIZE     RW      6:0 WIDTH (1 to 64, reset 64), 21:16 HEIGHT (1 to 40, reset 40)
-0x010   POOL_RECIP   RW      15:0 65536 / (W x H) rounded, 0xFFFF for a 1 x 1 map (reset 0x001A)
-0x014   ERROR        RW1C    0 SHORT_ROW, 1 LONG_ROW, 2 DROPPED, 3 EARLY_START, sticky
-0x018   FRAMES_IN    RO      15:0 frames started, wraps
-0x01C   FRAMES_OUT   RO      15:0 output frames completed, wraps
-0x020   SHORT_ROWS   RO      15:0 short rows, saturates; any write clears it
-0x024   LONG_ROWS    RO      15:0 long rows, saturates; any write clears it
-0x028   DROPPED      RO      15:0 dropped beats, saturates; any write clears it
-0x02C   EARLY_STARTS RO      15:0 early frame starts, saturates; any write clears it
-0x040   WEIGHT_ADDR  RW      2:0 LANE, 10:3 WORD, 12:11 BANK
-0x044   WEIGHT_DATA  RW      the 32-bit lane LANE of word WORD of bank BANK
-======  ===========  ======  ========================================================================
+======  ============  ======  ========================================================================
+Offset  Name          Access  Fields
+======  ============  ======  ========================================================================
+0x000   ID            RO      31:8 0x415350, 7:0 COLUMNS
+0x004   CTRL          RW      0 ENABLE (reset 0)
+0x008   STATUS        RO      0 IDLE, 1 FRAME_OPEN, 2 ARRAY_BUSY, 3 OUTPUT_BUSY
+0x00C   MAP_SIZE      RW      6:0 WIDTH (1 to 64, reset 64), 21:16 HEIGHT (1 to 40, reset 40)
+0x010   POOL_RECIP    RW      15:0 65536 / (W x H) rounded, 0xFFFF for a 1 x 1 map (reset 0x001A)
+0x014   ERROR         RW1C    0 SHORT_ROW, 1 LONG_ROW, 2 DROPPED, 3 EARLY_START, sticky
+0x018   FRAMES_IN     RO      15:0 frames started, wraps
+0x01C   FRAMES_OUT    RO      15:0 output frames completed, wraps
+0x020   SHORT_ROWS    RO      15:0 short rows, saturates; any write clears it
+0x024   LONG_ROWS     RO      15:0 long rows, saturates; any write clears it
+0x028   DROPPED       RO      15:0 dropped beats, saturates; any write clears it
+0x02C   EARLY_STARTS  RO      15:0 early frame starts, saturates; any write clears it
+0x040   WEIGHT_ADDR   RW      2:0 LANE, 10:3 WORD, 12:11 BANK
+0x044   WEIGHT_DATA   RW      the 32-bit lane LANE of word WORD of bank BANK
+======  ============  ======  ========================================================================
 
 Writes to the RO registers ID, STATUS, FRAMES_IN and FRAMES_OUT complete with PSLVERR. A write to a counter
 register (SHORT_ROWS to EARLY_STARTS) clears it and completes without error.

@@ -3,12 +3,19 @@ Runs
 
 One row for each run of the layout flow that decided something. Setup slack is at SS (0.63 V, 100 C), hold at
 FF, both with 5% OCV and the specification's uncertainty. Cells count standard cells without taps and fill.
-A dash means the stage was not reached or the figure was not read.
+Two dots mean the stage was not reached or the figure was not read. Rows marked sign-off are the
+sign-off command's own figures on a copy of that run's layout; the others are the flow's.
 
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                      Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
                                                                      (ps)                                 (um2)
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
-1    `001_first_pass.rst`        GDS             -15.5     -0.024    -7.7      0         0      99,786    95,001
-2    `002_sram_clocks.rst`       GDS             -62.0     -10.4     -5.6      0         0      96,815    95,001
+1    `001_first_pass.rst`        GDS             -15.5     -0.024    -7.7      29        0      99,786    95,001
+2    `002_sram_clocks.rst`       GDS             -62.0     -10.4     -5.6      21        0      96,815    95,001
+2    `003_first_signoff.rst`     sign-off        -55.4     -6.9      -1.1      ..        0      ..        94,999
+3    `004_port_buffers.rst`      GDS             +2.3      0         -5.4      24        0      100,977   95,001
+4    `006_signoff.rst`           GDS             -8.8      -0.009    ..        ..        0      97,479    95,001
+4    `006_signoff.rst`           sign-off        -4.6      -0.005    met       ..        0      ..        94,999
+5    `005_core_resize.rst`       GDS             -105.9    -0.95     ..        ..        ..     ..        96,042
+6    `005_core_resize.rst`       GDS             -42.8     -4.3      ..        ..        ..     ..        96,042
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========

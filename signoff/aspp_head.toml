@@ -86,3 +86,10 @@ reason = "held in clk registers from before the acknowledge rises until the requ
 what = "unread_input"
 names = ["apb_pprot", "apb_penable"]
 reason = "protection is ignored, and the bridge takes a transfer from its setup phase, so PENABLE adds nothing"
+
+# FAULTS
+# The four-state reset check must see output flags that lose their reset
+[[fault]]
+patch = "tests/faults/output_flags_no_reset.patch"
+command = "make reset-x"
+says = "RESET-X FAIL"
