@@ -180,7 +180,9 @@ CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_LIBS)/asap7sc7p5t_,
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 SRAM_LIBS = $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_64x256,$(PLATFORM_LIBS)/$(macro).lib)
-CLOCK_GATE_LIB = $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+# Kit cells that the RTL instantiates: the clock gate and the reset bypass cells
+RTL_CELL_LIBS = $(addprefix $(PLATFORM_LIBS)/,asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz)
 SCAN_HOLD = scan_en: 0, test_mode: 0
 RESETS_HELD = rst_n: 0, presetn: 0
 # Covers the two synchronizer stages, the logic's own reset stage and the clock gates' latency
@@ -205,7 +207,7 @@ eqcheck:
 	@cmp -s $(RESULTS)/1_2_yosys.v $(EQUIVALENCE)/inputs/synthesis/netlist.v || \
 		echo "Note: the layout's synthesized netlist differs from a synthesis of the RTL as it stands"
 	python3 scripts/remove_outputs.py $(EQUIVALENCE)/layout.v $(EQUIVALENCE)/inputs/netlist.v scan_out
-	$(call write_reference,aspp_head,$(CLOCK_GATE_LIB) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
+	$(call write_reference,aspp_head,$(RTL_CELL_LIBS) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
 		> $(EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE)/reference.log; false; }
 	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,inputs/reference.v,inputs/netlist.v,aspp_head,$(CELL_LIBS) $(SRAM_LIBS),clk pclk,$(SCAN_HOLD),$(RESETS_HELD),$(EQUIVALENCE_BUDGET_S),inputs/synthesis/stages)
 	$(call check_equivalence,$$(realpath $(EQUIVALENCE)),job.yaml)
