@@ -18,4 +18,5 @@ Run  Record                      Stage reached   WNS (ps)  TNS (ns)  Hold      O
 4    `006_signoff.rst`           sign-off        -4.6      -0.005    met       ..        0      ..        94,999
 5    `005_core_resize.rst`       GDS             -105.9    -0.95     ..        ..        ..     ..        96,042
 6    `005_core_resize.rst`       GDS             -42.8     -4.3      ..        ..        ..     ..        96,042
+7    `005_core_resize.rst`       GDS             -94.0     -11.8     ..        ..        ..     ..        95,001
 ===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
