@@ -165,16 +165,16 @@ metrics: $(STAMPS)/final
 # The project's own scripts run even where the command fails, and either failure fails the target
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift eqcheck; own=$$?; \
+	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift equivalence; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0
 
-ci: function model-test reset-x place check-floorplan early final layout-check metrics scan-shift eqcheck
+ci: function model-test reset-x place check-floorplan early final layout-check metrics scan-shift equivalence
 
 # EQUIVALENCE
 # The last netlist of the flow, the final one or else the placed one with its scan chains,
 # against the RTL with scan held off. The check reads its inputs one folder below its own.
 CHECK_THREADS = 4
-EQUIVALENCE = $(BUILD)/eqcheck
+EQUIVALENCE = $(BUILD)/equivalence
 EQUIVALENCE_BUDGET_S = 1800
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM_LIBS)/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -188,8 +188,8 @@ RESETS_HELD = rst_n: 0, presetn: 0
 # Covers the two synchronizer stages, the logic's own reset stage and the clock gates' latency
 RESET_CYCLES = 8
 
-.PHONY: eqcheck
-eqcheck:
+.PHONY: equivalence
+equivalence:
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
 	@rm -rf $(EQUIVALENCE)/inputs && mkdir -p $(EQUIVALENCE)/inputs
 	@if [ -f $(RESULTS)/6_final.v ] && [ $(RESULTS)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
