@@ -167,8 +167,8 @@ Both resets assert and release synchronously to their own clock through a two-st
 register, clock-gate enable and port gate changes on a clock edge. While ``test_mode`` is 1 the reset pins
 reach the logic directly.
 
-Core reset (``rst_n`` low) closes the stream ports at the second rising edge of ``clk`` after it falls, and
-resets the logic at the third. From the second edge ``s_axis_tready`` and ``m_axis_tvalid`` are 0. From the third
+Core reset (``rst_n`` low) closes the stream ports and puts the logic into reset at the third rising edge of
+``clk`` after it falls. From that edge ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and from the next one
 every core register returns to its reset value, every clock gate is held open, and every APB transfer completes
 with PSLVERR, no effect and read data 0. At release the logic leaves reset first and the ports open with it. Pooled vectors, the line
 buffer and the row store lose their meaning; the weight memory keeps its contents. A weight word write that is in

@@ -2,7 +2,7 @@
 module aspp_axis_in (
   input  logic         clk,
   input  logic         core_reset,
-  input  logic         port_reset,
+  input  logic         reset_next,
 
   input  logic [255:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -18,6 +18,8 @@ module aspp_axis_in (
 );
 
   logic         ready;
+  logic         ready_next;
+  logic         port_ready;
 
   // PIN REGISTERS
   logic         capture_valid;
@@ -36,8 +38,14 @@ module aspp_axis_in (
   logic [2:0]   entry_user [2];
 
   // PORT
-  // The reset gate keeps a beat from completing on the edge at which the reset arrives
-  assign s_axis_tready = ready & ~port_reset;
+  // TREADY comes straight from a register. Its reset gate sits ahead of it and
+  // takes the reset of the next cycle, so no beat completes on the edge at
+  // which the logic enters reset
+  always_ff @(posedge clk) begin
+    port_ready <= ready_next & ~reset_next;
+  end
+
+  assign s_axis_tready = port_ready;
 
   // PIN REGISTERS
   // The pins go straight into registers, so the stream's short budget inside the block
@@ -66,15 +74,19 @@ module aspp_axis_in (
   // Ready is a credit from internal state only: a beat accepted under it lands in the pin
   // registers one edge later and in the buffer the edge after, so it is raised only when the
   // buffer after this edge, plus a beat that the current ready may still let in, leaves an entry
+  assign ready_next = core_reset | ((count_next + {1'b0, ready}) < 2'd2);
+
+  always_ff @(posedge clk) begin
+    ready <= ready_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      ready <= 1'b1;
       count <= 2'd0;
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
     end
     else begin
-      ready <= ((count_next + {1'b0, ready}) < 2'd2);
       count <= count_next;
       if (capture_valid) begin
         write_pointer <= ~write_pointer;

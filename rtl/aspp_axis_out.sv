@@ -2,7 +2,7 @@
 module aspp_axis_out (
   input  logic         clk,
   input  logic         core_reset,
-  input  logic         port_reset,
+  input  logic         reset_next,
 
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -37,6 +37,8 @@ module aspp_axis_out (
   logic         accept;
   logic         take;
   logic         main_load;
+  logic         main_valid_next;
+  logic         port_valid;
 
   // m_axis_tready only steers these registers; the upstream ready is the empty spare entry
   assign accept = m_axis_tvalid & m_axis_tready;
@@ -44,9 +46,24 @@ module aspp_axis_out (
   assign main_load = ~main_valid | accept;
   assign in_ready = ~spare_valid;
 
+  always_comb begin
+    if (core_reset) begin
+      main_valid_next = 1'b0;
+    end
+    else if (main_load) begin
+      main_valid_next = spare_valid | take;
+    end
+    else begin
+      main_valid_next = main_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    main_valid <= main_valid_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      main_valid <= 1'b0;
       main_last <= 1'b0;
       main_user <= '0;
       main_frame_last <= 1'b0;
@@ -57,14 +74,12 @@ module aspp_axis_out (
     end
     else if (main_load) begin
       if (spare_valid) begin
-        main_valid <= 1'b1;
         main_last <= spare_last;
         main_user <= spare_user;
         main_frame_last <= spare_frame_last;
         spare_valid <= 1'b0;
       end
       else begin
-        main_valid <= take;
         main_last <= in_last;
         main_user <= in_user;
         main_frame_last <= in_frame_last;
@@ -98,7 +113,13 @@ module aspp_axis_out (
   end
 
   // PORT
-  assign m_axis_tvalid = main_valid & ~port_reset;
+  // TVALID comes straight from a register, a copy of main_valid that is cleared
+  // from the edge at which the logic enters reset
+  always_ff @(posedge clk) begin
+    port_valid <= main_valid_next & ~reset_next;
+  end
+
+  assign m_axis_tvalid = port_valid;
   assign m_axis_tdata = main_data;
   assign m_axis_tlast = main_last;
   assign m_axis_tuser = main_user;

@@ -40,15 +40,16 @@ module aspp_head #(
 
   // RESETS
   logic core_reset;
-  logic core_port_reset;
+  logic core_reset_next;
   logic apb_reset;
+  logic apb_reset_next;
   logic apb_port_reset;
 
   aspp_reset_sync u_core_reset_sync (
     .clock      (clk),
     .reset_n_in (rst_n),
     .test_mode  (test_mode),
-    .port_reset (core_port_reset),
+    .reset_next (core_reset_next),
     .reset      (core_reset)
   );
 
@@ -56,9 +57,12 @@ module aspp_head #(
     .clock      (pclk),
     .reset_n_in (presetn),
     .test_mode  (test_mode),
-    .port_reset (apb_port_reset),
+    .reset_next (apb_reset_next),
     .reset      (apb_reset)
   );
+
+  // PREADY is gated from the cycle before the APB logic enters reset
+  assign apb_port_reset = apb_reset_next | apb_reset;
 
   // SCAN
   // Chains are stitched after placement; until then each chain is a bypass
@@ -188,7 +192,7 @@ module aspp_head #(
   aspp_axis_in u_axis_in (
     .clk           (clk),
     .core_reset    (core_reset),
-    .port_reset    (core_port_reset),
+    .reset_next    (core_reset_next),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
@@ -644,7 +648,7 @@ module aspp_head #(
   aspp_axis_out u_axis_out (
     .clk           (clk),
     .core_reset    (core_reset),
-    .port_reset    (core_port_reset),
+    .reset_next    (core_reset_next),
     .in_valid      (upsampled_valid),
     .in_data       (upsampled_data),
     .in_last       (upsampled_last),

@@ -3,7 +3,7 @@ module aspp_reset_sync (
   input  logic clock,
   input  logic reset_n_in,
   input  logic test_mode,
-  output logic port_reset,
+  output logic reset_next,
   output logic reset
 );
 
@@ -12,7 +12,6 @@ module aspp_reset_sync (
   logic stage_first;
   logic stage_second;
   logic stage_logic;
-  logic stage_port;
 
   INVx1_ASAP7_75t_L u_pin_cell (
     .A (reset_n_in),
@@ -26,14 +25,13 @@ module aspp_reset_sync (
     stage_second <= stage_first;
   end
 
-  // The logic's reset follows one edge after the synchronizer. The port gates
-  // close with the synchronizer and open with the logic, so no transfer meets
-  // logic in reset, and they stay off the reset's fanout tree
+  // The logic's reset follows one edge after the synchronizer. Port registers
+  // take the synchronizer's output as the reset of the next cycle, so a port
+  // closes on the edge at which the logic enters reset and stays off the
+  // reset's fanout tree
   always_ff @(posedge clock) begin
     stage_logic <= stage_second;
   end
-
-  assign stage_port = stage_second | stage_logic;
 
   // TEST-MODE BYPASS
   // Kit cells kept as they are, so that synthesis cannot fold the pin into
@@ -55,8 +53,8 @@ module aspp_reset_sync (
     .A1 (test_mode),
     .A2 (pin_reset),
     .B1 (normal_select),
-    .B2 (stage_port),
-    .Y  (port_reset)
+    .B2 (stage_second),
+    .Y  (reset_next)
   );
 
 endmodule
