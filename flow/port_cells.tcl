@@ -86,21 +86,40 @@ foreach bterm [$block getBTerms] {
 }
 puts "Stream ports: $moved buffers and capture registers moved to their pins."
 
-# CORE RESET SYNCHRONIZER
-# TREADY is the core port gate's output, so the core reset synchronizer, which drives that gate,
-# stands near the west edge below the TREADY pin. The output stream's gate on the east edge has
-# about 140 ps more of its budget left for the way across.
-set ready_pin [[$block findBTerm s_axis_tready] getBBox]
-set synchronizer_x [expr {[$core xMin] + round(30.0 * $unit)}]
-set synchronizer_y [expr {[$ready_pin yMin] - round(10.0 * $unit)}]
-set count 0
-foreach inst [$block getInsts] {
-    # The synchronizer's own registers and gates, not the repair's buffers on its reset tree
-    if {![regexp {^u_core_reset_sync/(stage_\w+\$|_\d+_$)} [$inst getName]]} continue
-    $inst setLocation $synchronizer_x $synchronizer_y
-    incr count
+# STREAM OUTPUT REGISTERS
+# TREADY, TVALID and the output stream come straight from registers, through an inverter where the
+# scan flop's inverted output needs one. Each register goes next to its port buffer.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
-if {!$count} {
-    error "No cells of the core reset synchronizer."
+
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(s|m)_axis_} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set buffer [net_driver_inst [$bterm getNet]]
+    lassign [$buffer getLocation] x y
+    set cells {}
+    set driver [net_driver_inst [[$buffer findITerm A] getNet]]
+    if {$driver ne "" && [string match INV* [[$driver getMaster] getName]]} {
+        lappend cells $driver
+        set driver [net_driver_inst [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} continue
+    lappend cells $driver
+    set step [expr {round(2.0 * $unit)}]
+    foreach cell $cells {
+        if {$x > [$core xMin] + $offset} {
+            set x [expr {$x - $step - [[$cell getMaster] getWidth]}]
+        } else {
+            set x [expr {$x + $step + [[$buffer getMaster] getWidth]}]
+        }
+        $cell setLocation $x $y
+        incr moved
+    }
 }
-puts "Core reset synchronizer: $count cells moved."
+puts "Stream outputs: $moved registers and inverters moved to their port buffers."
