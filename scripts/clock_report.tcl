@@ -122,6 +122,76 @@ if {$failures} {
     exit 1
 }
 
+# CLOCK PATHS
+# Where the insertion delay goes, stage by stage, for the earliest, the middle and the latest register
+# of the core clock: the cell, its delay, and the wire to the next stage with its length pin to pin
+proc stage_driver {iterm} {
+    set net [$iterm getNet]
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+proc pin_of {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
+}
+
+set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set ordered [lsort -real -stride 2 -index 1 [dict filter $sink_arrival script {name time} {
+    expr {[dict get $register_clock $name] eq "clk"}
+}]]
+set picks [dict create earliest [lindex $ordered 0] middle [lindex $ordered [expr {([llength $ordered] / 4) * 2}]] \
+               latest [lindex $ordered end-1]]
+puts "\nCLOCK PATHS, $corner corner (ps, um)"
+puts [format "%-9s %-30s %9s %9s %9s %9s" register cell input "cell" wire length]
+dict for {label name} $picks {
+    set block [ord::get_db_block]
+    set iterm [[$block findInst $name] findITerm CLK]
+    set stages {}
+    while {1} {
+        set driver [stage_driver $iterm]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set input ""
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isInputSignal] && [[$candidate getMTerm] getName] in {A CLK}} {
+                set input $candidate
+            }
+        }
+        lassign [pin_location $driver] driver_x driver_y
+        lassign [pin_location $iterm] load_x load_y
+        set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / $unit}]
+        set output_time [arrival [pin_of $driver]]
+        set load_time [arrival [pin_of $iterm]]
+        if {$input eq ""} break
+        set input_time [arrival [pin_of $input]]
+        set stages [linsert $stages 0 [list [$inst getName] [[$inst getMaster] getName] $input_time \
+                                           [expr {$output_time - $input_time}] [expr {$load_time - $output_time}] $length]]
+        set iterm $input
+    }
+    set cells 0.0
+    set wires 0.0
+    foreach stage $stages {
+        lassign $stage instance master input_time cell_delay wire_delay length
+        puts [format "%-9s %-30s %9.1f %9.1f %9.1f %9.1f" $label $master $input_time $cell_delay $wire_delay $length]
+        set cells [expr {$cells + $cell_delay}]
+        set wires [expr {$wires + $wire_delay}]
+    }
+    puts [format "%-9s %d stages to %s: %.1f ps in cells, %.1f ps in wires, %.1f ps at the pin" $label \
+              [llength $stages] $name $cells $wires [dict get $sink_arrival $name]]
+}
+
 # PORT REGISTERS
 # Registers that a port's input reaches, or that an output port is driven from, with their distance from
 # the mean arrival of their clock
