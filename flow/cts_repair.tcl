@@ -67,6 +67,8 @@ set tolerance 4.0
 set delay_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+set gate_variants {ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_SL}
+
 proc late_arrival {iterm} {
     estimate_parasitics -placement
     get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise
@@ -82,16 +84,19 @@ proc net_driver {net} {
 }
 
 set srams [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set moves 0
-set delays 0
-foreach sram $srams {
-    set sram_pin [$sram findITerm clk]
-    set gate [[net_driver [$sram_pin getNet]] getInst]
+
+proc sram_gate {sram} {
+    set gate [[net_driver [[$sram findITerm clk] getNet]] getInst]
     while {[string match BUF* [[$gate getMaster] getName]]} {
         set gate [[net_driver [[$gate findITerm A] getNet]] getInst]
     }
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        return ""
+    }
+    return $gate
+}
 
+proc feeding_mean {sram} {
     set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && name != clk"]
     set times {}
     foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
@@ -103,60 +108,120 @@ foreach sram $srams {
     if {![llength $times]} {
         error "No registers feed [$sram getName]."
     }
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $sram_offset}]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
 
-    # Up the branch
-    set gate_pin [$gate findITerm CLK]
-    set error [expr {[late_arrival $sram_pin] - $target}]
-    while {$error > $tolerance} {
-        set branch [$gate_pin getNet]
-        set buffer [net_driver $branch]
-        if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} break
-        $gate_pin disconnect
-        $gate_pin connect [[[$buffer getInst] findITerm A] getNet]
-        set error [expr {[late_arrival $sram_pin] - $target}]
-        incr moves
+# Each move shifts the tree above it, and with it the registers of other SRAMs, so the targets are
+# taken again and every gate is set again until all SRAMs lie within the tolerance together. A pass
+# first takes out the delay buffer that an earlier pass put in front of a gate.
+set moves 0
+set delays 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set worst 0.0
+    foreach sram $srams {
+        set sram_pin [$sram findITerm clk]
+        set gate [sram_gate $sram]
+        if {$gate eq ""} continue
+        set gate_pin [$gate findITerm CLK]
+        set target [expr {[feeding_mean $sram] - $sram_offset}]
 
-        # A tree buffer that drove this gate alone has no load left
-        if {[llength [$branch getITerms]] == 1} {
-            odb::dbInst_destroy [$buffer getInst]
-            odb::dbNet_destroy $branch
+        set driver [[net_driver [$gate_pin getNet]] getInst]
+        while {[string match sram_clock_delay* [$driver getName]]} {
+            set delay_net [$gate_pin getNet]
+            set branch [[$driver findITerm A] getNet]
+            unset_dont_touch [get_cells [$driver getName]]
+            $gate_pin disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $delay_net
+            $gate_pin connect $branch
+            incr delays -1
+            set driver [[net_driver [$gate_pin getNet]] getInst]
         }
-    }
 
-    # Delay in front of the gate
-    if {$error < -$tolerance} {
-        lassign [$gate getLocation] x y
-        set unit [$block getDbUnitsPerMicron]
-        set branch [$gate_pin getNet]
-        insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
-            -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name sram_clock_delay \
-            -net_name sram_clock_delay
-        set delay [[net_driver [$gate_pin getNet]] getInst]
-        set best ""
+        # Up the branch
+        set error [expr {[late_arrival $sram_pin] - $target}]
+        while {$error > $tolerance} {
+            set branch [$gate_pin getNet]
+            set buffer [net_driver $branch]
+            if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} break
+            $gate_pin disconnect
+            $gate_pin connect [[[$buffer getInst] findITerm A] getNet]
+            set error [expr {[late_arrival $sram_pin] - $target}]
+            incr moves
+
+            # A tree buffer that drove this gate alone has no load left
+            if {[llength [$branch getITerms]] == 1} {
+                odb::dbInst_destroy [$buffer getInst]
+                odb::dbNet_destroy $branch
+            }
+        }
+
+        # Delay in front of the gate, a chain of up to four buffers where a gate that an earlier pass
+        # moved up now lies too far ahead
+        set chain 0
+        while {$error < -$tolerance && $chain < 4} {
+            incr chain
+            lassign [$gate getLocation] x y
+            set unit [$block getDbUnitsPerMicron]
+            set branch [$gate_pin getNet]
+            insert_buffer -buffer_cell [lindex $delay_buffers 0] -load_pins [get_pins [$gate getName]/CLK] \
+                -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name sram_clock_delay \
+                -net_name sram_clock_delay
+            set delay [[net_driver [$gate_pin getNet]] getInst]
+            set best ""
+            set best_error $error
+            foreach name $delay_buffers {
+                $delay swapMaster [[ord::get_db] findMaster $name]
+                set trial [expr {[late_arrival $sram_pin] - $target}]
+                if {abs($trial) < abs($best_error)} {
+                    set best $name
+                    set best_error $trial
+                }
+            }
+            if {$best eq ""} {
+                set delay_net [$gate_pin getNet]
+                $gate_pin disconnect
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+                $gate_pin connect $branch
+                set error [expr {[late_arrival $sram_pin] - $target}]
+                break
+            } else {
+                $delay swapMaster [[ord::get_db] findMaster $best]
+                set_dont_touch [get_cells [$delay getName]]
+                incr delays
+            }
+            set error [expr {[late_arrival $sram_pin] - $target}]
+        }
+        # Trim by the gate's threshold voltage, which moves this SRAM alone by a few ps, where a whole
+        # buffer step is too coarse
+        set best [[$gate getMaster] getName]
         set best_error $error
-        foreach name $delay_buffers {
-            $delay swapMaster [[ord::get_db] findMaster $name]
+        foreach name $gate_variants {
+            $gate swapMaster [[ord::get_db] findMaster $name]
             set trial [expr {[late_arrival $sram_pin] - $target}]
             if {abs($trial) < abs($best_error)} {
                 set best $name
                 set best_error $trial
             }
         }
-        if {$best eq ""} {
-            set delay_net [$gate_pin getNet]
-            $gate_pin disconnect
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $delay_net
-            $gate_pin connect $branch
-        } else {
-            $delay swapMaster [[ord::get_db] findMaster $best]
-            set_dont_touch [get_cells [$delay getName]]
-            incr delays
-        }
+        $gate swapMaster [[ord::get_db] findMaster $best]
         set error [expr {[late_arrival $sram_pin] - $target}]
+
+        set worst [expr {max($worst, abs($error))}]
+        if {$pass == 1} {
+            puts [format "SRAM clock %s: %+.1f ps from %.1f ps wanted" [$sram getName] $error $target]
+        }
     }
-    puts [format "SRAM clock %s: %+.1f ps from %.1f ps wanted" [$sram getName] $error $target]
+    puts [format "SRAM clock pass %d: worst %.1f ps from the wanted arrival" $pass $worst]
+    if {$worst <= $tolerance} break
+}
+
+# Final offsets, with every target taken on the tree as it now stands
+foreach sram $srams {
+    if {[sram_gate $sram] eq ""} continue
+    set offset [expr {[feeding_mean $sram] - [late_arrival [$sram findITerm clk]]}]
+    puts [format "SRAM clock %s: %.1f ps ahead of its registers (late, slow corner)" [$sram getName] $offset]
 }
 puts "SRAM clock gates moved up $moves tree buffers, with $delays delay buffers in front."
 
@@ -244,6 +309,10 @@ foreach head $scan_flops {
 puts "Scan chains: $relinked links taken leaf by leaf."
 
 # TIMING REPAIR
+# The SDC is read again, so that the port budgets' reference register is picked on the tree as it now
+# stands. Picked before the SRAM gates moved, it had drifted 22 ps from the mean at FF by the end of
+# run 8, and the flow padded the stream inputs for hold that much too far.
+source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
