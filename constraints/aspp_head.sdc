@@ -78,14 +78,7 @@ if {$mode eq "shift"} {
 # INPUT STREAM
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
 set_input_delay {*}$core_outside -max $input_stream_delay $stream_inputs
-# The layout flow repairs the stream's hold 5 ps beyond its usual margin, since the capture
-# registers' hold at FF came out 1 ps short in sign-off with the usual margin alone. Each ps of
-# hold at FF costs about two of setup at SS on these paths, so the extra margin stays small.
-set stream_hold_delay 0
-if {$mode eq "flow"} {
-    set stream_hold_delay -5
-}
-set_input_delay {*}$core_outside -min $stream_hold_delay $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
 set_output_delay {*}$core_outside -max $ready_delay [get_ports s_axis_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
 
