@@ -225,6 +225,105 @@ foreach sram $srams {
 }
 puts "SRAM clock gates moved up $moves tree buffers, with $delays delay buffers in front."
 
+# INPUT STREAM CAPTURE
+# The stream inputs' window between setup at SS and hold at FF is narrow, and every ps that the capture
+# registers' clock comes later than the mean needs about two ps of hold delay at SS. A tree that put them
+# 9 to 16 ps late (run 12) left 261 inputs short of hold. The leaf buffers that clock them move up their
+# branches and are sized, so that the capture registers on each leaf come a few ps ahead of the mean of
+# all registers.
+set capture_offset 4.0
+set leaf_variants {}
+foreach size {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24} {
+    foreach flavour {R L SL} {
+        lappend leaf_variants ${size}_ASAP7_75t_$flavour
+    }
+}
+
+proc register_mean {} {
+    set times {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match fakeram* $master] || [string match ICG* $master]} continue
+        set time [get_property $pin arrival_max_rise]
+        if {[string is double -strict $time]} {
+            lappend times $time
+        }
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set capture_pins {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^s_axis_t(data|valid|last|user)} [$bterm getName]]} continue
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend capture_pins [[$iterm getInst] findITerm CLK]
+        }
+    }
+}
+if {![llength $capture_pins]} {
+    error "No capture registers found behind the input stream's port buffers."
+}
+
+proc capture_mean {pins} {
+    estimate_parasitics -placement
+    set times [lmap pin $pins { get_property [get_pins "[[$pin getInst] getName]/CLK"] arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set leaves {}
+foreach pin $capture_pins {
+    set driver [[net_driver [$pin getNet]] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && $driver ni $leaves} {
+        lappend leaves $driver
+    }
+}
+estimate_parasitics -placement
+set target [expr {[register_mean] - $capture_offset}]
+set before [expr {[capture_mean $capture_pins] - $target - $capture_offset}]
+
+# Each leaf first moves up its branch, a tree buffer at a time, while its capture registers stay late,
+# and is then sized against the target
+set lifts 0
+foreach leaf $leaves {
+    set pins [lmap pin $capture_pins { expr {[[net_driver [$pin getNet]] getInst] eq $leaf ? $pin : [continue]} }]
+    set leaf_input [$leaf findITerm A]
+    while {[capture_mean $pins] - $target > 0} {
+        set branch [$leaf_input getNet]
+        set buffer [net_driver $branch]
+        if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} break
+        set lifted [[[$buffer getInst] findITerm A] getNet]
+        $leaf_input disconnect
+        $leaf_input connect $lifted
+        if {[capture_mean $pins] - $target < -8.0} {
+            $leaf_input disconnect
+            $leaf_input connect $branch
+            break
+        }
+        incr lifts
+        if {[llength [$branch getITerms]] == 1} {
+            odb::dbInst_destroy [$buffer getInst]
+            odb::dbNet_destroy $branch
+        }
+    }
+    set best [[$leaf getMaster] getName]
+    set best_error [expr {abs([capture_mean $pins] - $target)}]
+    foreach name $leaf_variants {
+        $leaf swapMaster [[ord::get_db] findMaster $name]
+        set trial [expr {abs([capture_mean $pins] - $target)}]
+        if {$trial < $best_error} {
+            set best $name
+            set best_error $trial
+        }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $best]
+}
+set target [expr {[register_mean] - $capture_offset}]
+puts [format "Input capture registers: %d on %d leaves, %d moves up, %+.1f ps from the mean before, %+.1f ps after (late, slow corner)" \
+          [llength $capture_pins] [llength $leaves] $lifts $before [expr {[capture_mean $capture_pins] - $target - $capture_offset}]]
+
 # SCAN CHAIN ORDER
 # Chains were stitched by place before the tree existed, so half their links join flops on different
 # leaves of the tree, where shift hold needs buffers for the skew and the derates that the two clock
