@@ -65,27 +65,31 @@ $(STAMPS)/final: $(STAMPS)/route FORCE
 	$(call when_changed,$<,$(ORFS) do-finish do-gds)
 
 # ECO
-# A round of setup and hold repair on the final layout, timed with sign-off's own extraction of it,
-# rerouted incrementally. It runs in a flow variant of its own, which keeps its database, DEF and GDS
-# apart from the final layout's.
+# Hold on the input stream's capture registers, repaired on the final layout with sign-off's own
+# extraction of it and rerouted incrementally. It runs in a flow variant of its own, which keeps its
+# database, DEF and GDS apart from the final layout's. Its layout is the one that is judged and handed off.
 ECO_RESULTS = $(BUILD)/flow/results/asap7/aspp_head/eco
+LAYOUT = $(ECO_RESULTS)
 ECO_VARS = $(BUILD)/flow/objects/asap7/aspp_head/eco/vars.sh
 ECO_PARASITICS = $(BUILD)/signoff/eco_parasitics/parasitics
+ECO_TIMING = $(BUILD)/signoff/eco_parasitics/timing
 eco: $(STAMPS)/eco
 
 # Sign-off extracts a copy of the final layout, since a run empties the folder that it writes
 ECO_INPUT = $(BUILD)/snapshots/eco_input
-$(ECO_PARASITICS)/SS.spef: $(STAMPS)/final
+$(ECO_TIMING)/func/FF/sta.tsv: $(STAMPS)/final
 	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT)
 	cp $(addprefix $(RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(ECO_INPUT)/
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only parasitics -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_parasitics
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_parasitics; \
+		for file in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv; do \
+			test -s $$file || { echo "ECO FAIL: sign-off wrote no $$file"; exit 1; }; done
 
-$(STAMPS)/eco: $(STAMPS)/final $(ECO_PARASITICS)/SS.spef FORCE
-	$(call when_changed,$< $(PROJECT_ROOT)/flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef,\
+$(STAMPS)/eco: $(STAMPS)/final $(ECO_TIMING)/func/FF/sta.tsv FORCE
+	$(call when_changed,$< $(PROJECT_ROOT)/flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv,\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 		cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(ECO_RESULTS)/ && \
 		$(ORFS) FLOW_VARIANT=eco vars > /dev/null && mkdir -p $(BUILD)/flow/logs/asap7/aspp_head/eco $(BUILD)/flow/reports/asap7/aspp_head/eco && \
-		bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(ECO_VARS) && ECO_PARASITICS=$(ECO_PARASITICS) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl' \
+		bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(ECO_VARS) && ECO_PARASITICS=$(ECO_PARASITICS) ECO_TIMING=$(ECO_TIMING) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl' \
 			> $(BUILD)/flow/logs/asap7/aspp_head/eco/7_eco.log 2>&1 && \
 		$(ORFS) FLOW_VARIANT=eco do-gds)
 
@@ -103,23 +107,29 @@ check-floorplan:
 # CLOCK REPORT
 # One session for each corner, on the final database with its extraction or on the tree's with estimates
 CLOCK_STAGE = final
-clock_database_final = $(RESULTS)/6_final.odb
-clock_parasitics_final = $(RESULTS)/6_final.spef
+# The final layout is the ECO's, with sign-off's extraction of the layout before it; the ECO touches
+# no clock net
+clock_database_final = $(LAYOUT)/6_final.odb
+clock_parasitics_final_slow = $(ECO_PARASITICS)/SS.spef
+clock_parasitics_final_fast = $(ECO_PARASITICS)/FF.spef
+clock_parasitics_final = $(clock_parasitics_final_slow) $(clock_parasitics_final_fast)
 clock_database_cts = $(RESULTS)/4_cts.odb
-clock_parasitics_cts = placement
+clock_parasitics_cts = placement placement
 
 clock-report:
-	@status=0; for corner in slow fast; do \
+	@status=0; set -- $(clock_parasitics_$(CLOCK_STAGE)); for corner in slow fast; do \
 		report=$(BUILD)/flow/clock_$(CLOCK_STAGE)_$$corner.txt; \
-		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$(clock_parasitics_$(CLOCK_STAGE)) \
+		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$$1 \
 			SDC=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARASITICS_TCL=$(PROJECT_ROOT)/flow/parasitics.tcl \
 			$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $$report 2>&1 || status=1; \
-		sed -n '/INSERTION DELAY\|CLOCK-REPORT/,$$p' $$report; \
+		sed -n '/INSERTION DELAY\|CLOCK-REPORT/,$$p' $$report; shift; \
 	done; exit $$status
 
 # PICTURES
+# The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement
+PICTURE_DEF = $(LAYOUT)/6_final.def
 picture:
-	DEF=$(RESULTS)/3_place.odb.def PNG=$(BUILD)/flow/placed.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	DEF=$(PICTURE_DEF) PNG=$(BUILD)/layout.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
 
 FORCE:
@@ -148,27 +158,29 @@ function:
 early: $(STAMPS)/place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-layout-check: $(STAMPS)/final
+layout-check: $(STAMPS)/eco
 	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
 
 model-test:
 	python3 -m pytest -q model
 
 # Own measurements on the final layout: Vt mix and grid track share
-metrics: $(STAMPS)/final
-	DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLVT_LIMIT_PCT=32 \
+metrics: $(STAMPS)/eco
+	DEF=$(LAYOUT)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLVT_LIMIT_PCT=32 \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/vt_mix.tcl
-	DEF=$(RESULTS)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	DEF=$(LAYOUT)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/grid_tracks.tcl
 
 # The whole sign-off, from a clean build to GDS
 # The project's own scripts run even where the command fails, and either failure fails the target
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
-	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift equivalence; own=$$?; \
+# SIGNOFF_ARGS=--release holds the run to the release bars
+SIGNOFF_ARGS =
+signoff: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift equivalence views ir-maps; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0
 
-ci: function model-test reset-x place check-floorplan early final layout-check metrics scan-shift equivalence
+ci: function model-test reset-x place check-floorplan early final eco layout-check metrics scan-shift equivalence
 
 # EQUIVALENCE
 # The last netlist of the flow, the final one or else the placed one with its scan chains,
@@ -192,8 +204,8 @@ RESET_CYCLES = 8
 equivalence:
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
 	@rm -rf $(EQUIVALENCE)/inputs && mkdir -p $(EQUIVALENCE)/inputs
-	@if [ -f $(RESULTS)/6_final.v ] && [ $(RESULTS)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
-		echo "Netlist: 6_final.v"; cp $(RESULTS)/6_final.v $(EQUIVALENCE)/layout.v; \
+	@if [ -f $(LAYOUT)/6_final.v ] && [ $(LAYOUT)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
+		echo "Netlist: the ECO's 6_final.v"; cp $(LAYOUT)/6_final.v $(EQUIVALENCE)/layout.v; \
 	elif [ -f $(RESULTS)/3_place.odb ]; then \
 		echo "Netlist: 3_place.odb"; cp $(RESULTS)/3_place.odb $(EQUIVALENCE)/layout.odb && \
 		DATABASE=$(EQUIVALENCE)/layout.odb NETLIST=$(EQUIVALENCE)/layout.v \
@@ -216,9 +228,9 @@ equivalence:
 # Shifts a pattern through every chain of the final netlist in scan mode and checks it at the
 # scan outputs, with each chain's length and polarity traced from the same netlist
 SCAN_SHIFT = $(BUILD)/scan_shift
-SCAN_NETLIST = $(RESULTS)/6_final.v
+SCAN_NETLIST = $(LAYOUT)/6_final.v
 SCAN_CHAINS = clk:16,pclk:1
-SCAN_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_L.v fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v)
+SCAN_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_L.v ICGx2_ASAP7_75t_R.v ICGx2_ASAP7_75t_SL.v fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v)
 
 .PHONY: scan-shift
 scan-shift:
@@ -232,3 +244,132 @@ scan-shift:
 	cd $(PROJECT_ROOT) && $(call scan_simulate,$(SCAN_SHIFT)/files.f -f $(SCAN_SHIFT)/chains.f,aspp_head_scan_tb) \
 		> $(SCAN_SHIFT)/simulation.log 2>&1; status=$$?; cat $(SCAN_SHIFT)/simulation.log; \
 		[ $$status -eq 0 ] && grep -q "SCAN-SHIFT PASS" $(SCAN_SHIFT)/simulation.log
+
+# IR MAPS
+# Static drop pictures of both rails from a sign-off run's ir folder. Percentages are of the 0.70 V
+# of the typical corner at which sign-off computes the drop, and the scale marks the specification's
+# limit at the workload's power.
+IR_MAPS_INPUT = $(BUILD)/signoff/aspp_head/ir
+IR_MAPS_RUN = $(IR_MAPS_INPUT)
+IR_MAPS_SUPPLY = 0.70
+IR_MAPS_FACTOR = 1.25
+IR_MAPS = $(BUILD)/ir_maps
+.PHONY: ir-maps
+
+ir-maps:
+	python3 $(PROJECT_ROOT)/scripts/ir_map.py $(IR_MAPS_INPUT) --bumps $(PROJECT_ROOT)/signoff/bumps.toml \
+		--die $(shell sed -n 's/^export DIE_AREA = //p' $(CONFIG)) \
+		--limit-pct $(shell sed -n 's/^ir_drop_pct = //p' $(PROJECT_ROOT)/signoff/aspp_head.limits.toml) \
+		--supply $(IR_MAPS_SUPPLY) --factor $(IR_MAPS_FACTOR) --run "$(IR_MAPS_RUN)" --out $(IR_MAPS)
+
+# VIEWS
+# Hand-off views of a routed layout: GDS, LEF abstract, netlists, SPEF and SDC, and a Liberty model
+# of each mode at each corner. Each is read back, and the models' port arcs are compared with the
+# block's own timing of the same arcs. VIEW_LAYOUT is a folder like the flow's results.
+VIEW_LAYOUT = $(LAYOUT)
+VIEWS = $(BUILD)/views
+VIEW_MODES = func shift
+VIEW_CORNERS = SS FF
+VIEW_JOBS = 4
+VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+STA = sta
+PYTHON_EXE ?= python3
+VIEW_LIBERTY = $(VIEWS)/liberty
+view_open_gates = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
+view_libs_SS = $(call view_open_gates,$(CELL_LIBS)) $(SRAM_LIBS)
+view_libs_FF = $(call view_open_gates,$(subst _SS_,_FF_,$(CELL_LIBS))) $(SRAM_LIBS)
+VIEW_GATE_LIBS = $(filter $(VIEW_LIBERTY)/%,$(view_libs_SS) $(view_libs_FF))
+view_mode = $(word 1,$(subst _, ,$*))
+view_corner = $(word 2,$(subst _, ,$*))
+VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+# Largest difference between a model's port arc and the block's own, by clock. Core clock arcs
+# came within 1 ps on run 4. The APB inputs pass the bridge's decode logic, where the model is
+# up to 7 ps optimistic on hold (under the 8 ps hold uncertainty) and 16 ps pessimistic.
+VIEW_TOLERANCE = clk=2 pclk=20
+
+# Sign-off extracts the layout again only when its DEF has changed
+VIEW_EXTRACTION = $(BUILD)/signoff/views_parasitics
+view_layout = $(abspath $(VIEW_LAYOUT))
+VIEW_LAYOUT_FILES = $(addprefix $(view_layout)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb)
+
+.PHONY: views view-files
+views:
+	@for file in $(VIEW_LAYOUT_FILES); do test -f $$file || { echo "VIEWS FAIL: $$file does not exist"; exit 1; }; done
+	@hash=$$(sha256sum $(view_layout)/6_final.def | cut -c1-64); \
+	if [ "$$(cat $(VIEW_EXTRACTION)/layout.sha256 2>/dev/null)" != "$$hash" ]; then \
+		signoff run $(SIGNOFF_CONFIG) -D results=$(view_layout) --only parasitics -j $(VIEW_JOBS) \
+			--out $(VIEW_EXTRACTION) && echo $$hash > $(VIEW_EXTRACTION)/layout.sha256; \
+	fi
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs $(VIEWS)/arcs
+	cp $(VIEW_EXTRACTION)/parasitics/SS.spef $(VIEW_EXTRACTION)/parasitics/FF.spef $(VIEWS)/
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) view-files
+	@grep -h "READ-LEF\|READ-GDS\|READ-SDC\|SDC-VIEW" $(VIEWS)/logs/*.log
+
+view-files: $(VIEWS)/aspp_head.gds $(VIEWS)/logs/read_lef.log $(VIEWS)/logs/read_gds.log \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/aspp_head.$(mode).sdc $(VIEWS)/logs/read_sdc_$(mode).log) \
+	$(foreach pair,$(VIEW_PAIRS),$(VIEWS)/aspp_head_$(pair).lib) $(VIEW_GATE_LIBS) $(VIEWS)/port_arcs.rst
+
+# A clock gate whose test enable is held at 1, as in shift mode, passes no rising edge in the timer,
+# since a condition on the gate's falling arc disables its default arc. The sessions read run-time
+# copies of the register libraries without that condition.
+$(VIEW_LIBERTY)/%.lib: $(PLATFORM_LIBS)/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
+	@if cmp -s $< $@; then echo "VIEWS FAIL: no clock gate condition removed from $<"; rm -f $@; false; fi
+
+$(VIEWS)/aspp_head.gds:
+	cp $(view_layout)/6_final.gds $@
+
+$(VIEWS)/aspp_head.lef $(VIEWS)/aspp_head.v $(VIEWS)/aspp_head.pg.v &:
+	DATABASE=$(view_layout)/6_final.odb LEF=$(VIEWS)/aspp_head.lef NETLIST=$(VIEWS)/aspp_head.v \
+		POWER_NETLIST=$(VIEWS)/aspp_head.pg.v $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/write_views.tcl \
+		> $(VIEWS)/logs/write_views.log 2>&1 || { tail -20 $(VIEWS)/logs/write_views.log; rm -f $(VIEWS)/aspp_head.lef $(VIEWS)/aspp_head.v $(VIEWS)/aspp_head.pg.v; false; }
+
+# The model's constraints leave the clock ports undriven, so that the block's clock driver is counted
+# into no arc of the model, where a top would count its own again. Data inputs keep the driver.
+$(VIEWS)/model.sdc: $(SDC)
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
+	@test "$$(grep -c '^set_driving_cell' $@)" = 1 && grep -q '^set_driving_cell .*\[all_inputs -no_clocks\]$$' $@ || \
+		{ echo "VIEWS FAIL: $< has no single set_driving_cell on all inputs to restrict"; rm -f $@; false; }
+
+$(VIEWS)/aspp_head_%.lib: $(VIEWS)/model.sdc $(VIEW_GATE_LIBS)
+	LIBERTY="$(view_libs_$(view_corner))" DATABASE=$(view_layout)/6_final.odb SDC=$< SPEF=$(VIEWS)/$(view_corner).spef \
+		MODE=$(view_mode) CORNER=$(view_corner) MODEL=$@ $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/write_model.tcl \
+		> $(VIEWS)/logs/model_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$*.log; rm -f $@; false; }
+
+$(VIEWS)/aspp_head.%.sdc: $(VIEWS)/aspp_head.v $(SDC) $(VIEW_GATE_LIBS)
+	LIBERTY_SS="$(view_libs_SS)" LIBERTY_FF="$(view_libs_FF)" NETLIST=$< SPEF_SS=$(VIEWS)/SS.spef SPEF_FF=$(VIEWS)/FF.spef \
+		SDC=$(SDC) MODE=$* OUTPUT=$@ $(STA) -exit $(PROJECT_ROOT)/scripts/write_view_sdc.tcl \
+		> $(VIEWS)/logs/write_sdc_$*.log 2>&1; status=$$?; grep "SDC-VIEW" $(VIEWS)/logs/write_sdc_$*.log; \
+		[ $$status -eq 0 ] && grep -q "^SDC-VIEW:" $(VIEWS)/logs/write_sdc_$*.log || { rm -f $@; false; }
+
+# READBACK
+$(VIEWS)/logs/read_lef.log: $(VIEWS)/aspp_head.lef $(VIEWS)/aspp_head.v
+	TECH_LEF=$(VIEW_TECH_LEF) LEF=$< NETLIST=$(VIEWS)/aspp_head.v \
+		$(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/read_lef.tcl > $@ 2>&1; status=$$?; \
+		[ $$status -eq 0 ] && grep -q "READ-LEF PASS" $@ || { cat $@; mv -f $@ $@.failed 2>/dev/null; false; }
+
+$(VIEWS)/logs/read_gds.log: $(VIEWS)/aspp_head.gds $(VIEWS)/aspp_head.lef
+	$(PYTHON_EXE) $(PROJECT_ROOT)/scripts/read_gds.py $^ --macros 28 > $@ 2>&1 || { cat $@; mv -f $@ $@.failed 2>/dev/null; false; }
+
+$(VIEWS)/logs/read_sdc_%.log: $(VIEWS)/aspp_head.%.sdc $(VIEWS)/aspp_head.v $(VIEW_GATE_LIBS)
+	LIBERTY_SS="$(view_libs_SS)" LIBERTY_FF="$(view_libs_FF)" NETLIST=$(VIEWS)/aspp_head.v SPEF_SS=$(VIEWS)/SS.spef \
+		SPEF_FF=$(VIEWS)/FF.spef SDC=$< MODE=$* $(STA) -exit $(PROJECT_ROOT)/scripts/read_view_sdc.tcl > $@ 2>&1; status=$$?; \
+		if grep -q "$(notdir $<) line\|^Error" $@; then status=1; grep "$(notdir $<) line\|^Error" $@ | head; fi; \
+		[ $$status -eq 0 ] && grep -q "READ-SDC PASS" $@ || { tail -20 $@; mv -f $@ $@.failed 2>/dev/null; false; }
+
+# PORT ARCS
+# The block's side reads the netlist and SPEF views, the model's side the Liberty view alone
+$(VIEWS)/arcs/block_%.tsv: $(VIEWS)/aspp_head.v $(SDC) $(VIEW_GATE_LIBS)
+	SIDE=block LIBERTY="$(view_libs_$(view_corner))" NETLIST=$< SPEF=$(VIEWS)/$(view_corner).spef SDC=$(SDC) \
+		MODE=$(view_mode) OUTPUT=$@ $(STA) -exit $(PROJECT_ROOT)/scripts/port_arcs.tcl > $(VIEWS)/logs/arcs_block_$*.log 2>&1; \
+		status=$$?; [ $$status -eq 0 ] && grep -q "^PORT-ARCS:" $(VIEWS)/logs/arcs_block_$*.log || { tail -20 $(VIEWS)/logs/arcs_block_$*.log; rm -f $@; false; }
+
+$(VIEWS)/arcs/model_%.tsv: $(VIEWS)/aspp_head_%.lib $(VIEWS)/aspp_head.v $(SDC) $(VIEW_GATE_LIBS)
+	SIDE=model LIBERTY="$(view_libs_$(view_corner)) $<" NETLIST=$(VIEWS)/aspp_head.v SDC=$(SDC) \
+		MODE=$(view_mode) OUTPUT=$@ $(STA) -exit $(PROJECT_ROOT)/scripts/port_arcs.tcl > $(VIEWS)/logs/arcs_model_$*.log 2>&1; \
+		status=$$?; [ $$status -eq 0 ] && grep -q "^PORT-ARCS:" $(VIEWS)/logs/arcs_model_$*.log || { tail -20 $(VIEWS)/logs/arcs_model_$*.log; rm -f $@; false; }
+
+$(VIEWS)/port_arcs.rst: $(foreach pair,$(VIEW_PAIRS),$(VIEWS)/arcs/block_$(pair).tsv $(VIEWS)/arcs/model_$(pair).tsv)
+	python3 $(PROJECT_ROOT)/scripts/compare_views.py $(VIEWS)/arcs --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+		--tolerance $(VIEW_TOLERANCE) --table $@ || { mv -f $@ $@.failed 2>/dev/null; false; }
