@@ -278,10 +278,22 @@ Clock tree
 
 The tree is built with ``-max_skew`` 20 ps from LVT buffers, with clock wires estimated on M5. Each SRAM sits behind
 its own clock gate, so once the tree is built the flow moves each SRAM's gate up its branch, one tree buffer at a
-time, until the SRAM's clock pin is about 40 ps ahead of the registers that feed it at SS, with a delay buffer where
-a step overshoots. That offset shrinks to 15 to 31 ps at FF, where the SRAMs' 50 ps hold is met by hold buffers.
+time, until the SRAM's clock pin is about 40 ps ahead of the registers that feed it at SS. A gate that goes too far
+gets a short chain of delay buffers, and the gate itself is then trimmed between its LVT, RVT and SLVT versions,
+which lie a few ps apart. Every move shifts the tree above it, so the targets are taken again and all gates are
+set again, up to four passes. The offset shrinks to about 20 to 30 ps at FF, where the SRAMs' 50 ps hold is met by
+hold buffers.
+
+The input stream's window between setup at SS and hold at FF is narrow. Both port budgets count from the mean
+clock arrival, launch from the reference register's late clock and capture from the capture register's early
+clock, so the 5% derates take about a tenth of the insertion delay (about 35 ps at SS) out of it. A capture
+register that is clocked late also needs hold delay at FF, which costs about twice as much at SS. The flow
+therefore moves the leaf buffers that clock the capture registers up their branches and sizes them, to bring
+those registers a few ps ahead of the mean. After global routing, each capture register that is still short of
+6 ps of hold gets delay buffers in front of it, as far as its setup keeps 6 ps.
+
 The scan chains are stitched again leaf by leaf after the tree, so that shift links share their clock path.
-Port budgets count from the mean clock arrival, so the SDC is read again after the tree.
+Port budgets count from the mean clock arrival, so the SDC is read again once the tree has its final shape.
 
 Power grid
 ----------
