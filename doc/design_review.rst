@@ -24,8 +24,8 @@ First review
      - Per-camera pointer and valid bit; a frame latches them when its first pixel enters the array, after the
        previous frame of its camera has written its vector; it writes its own vector only after its latch, into the
        other buffer.
-     - ``sizes`` (8x8 and 1x1 back to back, first frame after reset), ``pooling``, ``workload``
-     - passes (bench, commit 423a317)
+     - ``sizes`` (8x8, 1x1 and 64x20 back to back, first frame after reset), ``pooling``, ``workload``
+     - passes (bench, commit cf7d80f for the 64x20 frames)
    * - Registers behind a closed clock gate missed the synchronous core reset (upsampler gated mid-frame).
      - high
      - Every functional clock gate is held open while its domain's reset is asserted.
@@ -42,14 +42,15 @@ First review
      - SRAM clock pins on a balanced subtree of their own; hold buffers budgeted in size and channels; hold
        repaired with a margin; offsets measured at SS and FF.
      - first clock-tree run's offset and skew report; sign-off hold at FF in both modes
-     - hold at FF met in both modes (sign-off on run 4); the SRAM offsets miss the plan's 30 to 50 ps on line
-       buffers 0 to 8, listed as open
+     - the project's clock report passes at both corners from run 12 on (34.8 to 45.8 ps ahead at SS); hold
+       into the SRAMs at FF met in both modes
    * - TREADY, TVALID and PREADY completed a transfer on the reset edge.
      - medium
-     - The three handshake outputs are ANDed with their domain's synchronized reset, which is a register, so no
-       transfer completes once the reset has taken effect.
-     - ``reset_core``, ``reset_apb``
-     - passes (bench, commit 423a317)
+     - TREADY and TVALID come from registers whose D side is gated with the logic's reset of the next cycle, so
+       they are 0 from the edge at which the logic enters reset. PREADY is ANDed with the APB side's
+       synchronized reset terms.
+     - ``reset_core``, ``reset_apb``, ``reset_sweep``
+     - passes (bench, commit da68c1f)
    * - The pooled vector overflowed the 24-bit accumulator.
      - medium
      - The pooled vector is added in the requantizer's bias adder (26-bit sum), never in the accumulator.
@@ -106,4 +107,5 @@ Second set of cases
      - Port budgets count from the mean clock arrival; the input registers sit at the west edge on an early
        branch of the tree; insertion and skew at the port registers are measured after the tree.
      - the clock-tree run's port-register report; sign-off port budgets
-     - port registers within 5 ps of the mean arrival (run 4); TREADY 4.6 ps short at SS, listed as open
+     - TREADY is driven from a register at its pin since commit da68c1f and has 86 ps to spare at SS (run 9,
+       sign-off's extraction); the input capture registers' clock is placed against the mean by the flow
