@@ -3,20 +3,34 @@ Runs
 
 One row for each run of the layout flow that decided something. Setup slack is at SS (0.63 V, 100 C), hold at
 FF, both with 5% OCV and the specification's uncertainty. Cells count standard cells without taps and fill.
-Two dots mean the stage was not reached or the figure was not read. Rows marked sign-off are the
+Two dots mean the stage was not reached or the figure was not read. The flow's hold figures of runs 3 to 11
+include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
 sign-off command's own figures on a copy of that run's layout; the others are the flow's.
 
-===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
-Run  Record                      Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
-                                                                     (ps)                                 (um2)
-===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
-1    `001_first_pass.rst`        GDS             -15.5     -0.024    -7.7      29        0      99,786    95,001
-2    `002_sram_clocks.rst`       GDS             -62.0     -10.4     -5.6      21        0      96,815    95,001
-2    `003_first_signoff.rst`     sign-off        -55.4     -6.9      -1.1      ..        0      ..        94,999
-3    `004_port_buffers.rst`      GDS             +2.3      0         -5.4      24        0      100,977   95,001
-4    `006_signoff.rst`           GDS             -8.8      -0.009    ..        ..        0      97,479    95,001
-4    `006_signoff.rst`           sign-off        -4.6      -0.005    met       ..        0      ..        94,999
-5    `005_core_resize.rst`       GDS             -105.9    -0.95     ..        ..        ..     ..        96,042
-6    `005_core_resize.rst`       GDS             -42.8     -4.3      ..        ..        ..     ..        96,042
-7    `005_core_resize.rst`       GDS             -94.0     -11.8     ..        ..        ..     ..        95,001
-===  ==========================  ==============  ========  ========  ========  ========  =====  ========  ===========
+===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
+Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
+                                                                               (ps)                                 (um2)
+===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
+1    `001_first_pass.rst`                  GDS             -15.5     -0.024    -7.7      29        0      99,786    95,001
+2    `002_sram_clocks.rst`                 GDS             -62.0     -10.4     -5.6      21        0      96,815    95,001
+2    `003_first_signoff.rst`               sign-off        -55.4     -6.9      -1.1      ..        0      ..        94,999
+3    `004_port_buffers.rst`                GDS             +2.3      0         -5.4      24        0      100,977   95,001
+4    `006_signoff.rst`                     GDS             -8.8      -0.009    ..        ..        0      97,479    95,001
+4    `006_signoff.rst`                     sign-off        -4.6      -0.005    met       ..        0      ..        94,999
+5    `005_core_resize.rst`                 GDS             -105.9    -0.95     ..        ..        ..     ..        96,042
+6    `005_core_resize.rst`                 GDS             -42.8     -4.3      ..        ..        ..     ..        96,042
+7    `005_core_resize.rst`                 GDS             -94.0     -11.8     ..        ..        ..     ..        95,001
+8    `007_port_registers.rst`              GDS             +2.8      0         -13.5     ..        ..     98,976    95,001
+8    `007_port_registers.rst`              sign-off        -1.1      -0.001    -2.6      ..        ..     ..        94,999
+9    `007_port_registers.rst`              GDS             +7.1      0         +2.8      ..        ..     97,868    95,001
+9    `007_port_registers.rst`              sign-off        +5.9      0         +8.8      ..        ..     ..        94,999
+9s   `007_port_registers.rst`              sign-off        +15.7     0         -9.0      ..        ..     98,148    94,999
+10   `008_sram_offsets_and_capture.rst`    GDS             +5.8      0         +2.7      ..        ..     97,760    95,001
+11   `008_sram_offsets_and_capture.rst`    sign-off        +11.1     0         -0.7      ..        ..     97,701    94,999
+12   `008_sram_offsets_and_capture.rst`    sign-off        +13.9     0         -18.7     ..        ..     ..        94,999
+13   `008_sram_offsets_and_capture.rst`    GDS             +12.2     0         -12.1     ..        ..     ..        95,001
+14   `008_sram_offsets_and_capture.rst`    GDS             +11.9     0         -5.0      21        0      98,198    95,001
+14   `008_sram_offsets_and_capture.rst`    sign-off        +14.6     0         -7.2      ..        ..     ..        94,999
+15   `008_sram_offsets_and_capture.rst`    sign-off        +16.7     0         -7.7      ..        ..     ..        94,999
+16s  `008_sram_offsets_and_capture.rst`    GDS             +3.5      0         -5.2      ..        ..     ..        95,001
+===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
