@@ -1,0 +1,318 @@
+Integration notes for the ASPP head
+===================================
+
+The ASPP head is one flat hard block in ASAP7. It takes an encoder map on a 256-bit AXI4-Stream from the west,
+returns the upsampled result on a 128-bit AXI4-Stream to the east, and is programmed over APB4 from the south. It
+runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100 MHz clock. The die is
+366.768 x 262.71 um and holds 28 SRAMs and about 97,000 standard cells. Power comes from package bumps over the
+block, which land on its own M9 straps.
+
+Unless a row says otherwise, every figure here comes from run 4, the first layout of the frozen RTL, and its whole
+sign-off run (run record "Run 4: the signed-off layout"). The figures will be brought up to date on the final
+layout. The block is **not signed off** yet (see "Open items").
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on the layer's track grid. The input stream is
+on the west edge and the output stream on the east edge, both within the middle logic band between the two SRAM
+rows. APB, clocks, resets and test pins are on the south edge. Positions are along the edge from the die's lower
+left corner, as placed in run 4. Bits of a bus are placed in order, with bit 0 lowest.
+
+================================================  =====  =====  =====  ==========================================
+Port                                              Dir    Side   Layer  Position along the edge (um)
+================================================  =====  =====  =====  ==========================================
+``s_axis_tdata[255:0]``                           in     west   M4     y = 93.756 to 167.196, 0.288 pitch
+``s_axis_tvalid``, ``s_axis_tlast``               in     west   M4     y = 167.484, 167.772
+``s_axis_tuser[2:0]``                             in     west   M4     y = 168.060 to 168.636
+``s_axis_tready``                                 out    west   M4     y = 168.924
+``m_axis_tdata[127:0]``                           out    east   M4     y = 93.036 to 166.188, 0.576 pitch
+``m_axis_tvalid``, ``m_axis_tlast``               out    east   M4     y = 166.764, 167.340
+``m_axis_tuser[2:0]``                             out    east   M4     y = 167.916 to 169.068
+``m_axis_tready``                                 in     east   M4     y = 169.644
+``pclk``, ``presetn``                             in     south  M5     x = 148.044, 148.428
+``apb_paddr[11:0]``                               in     south  M5     x = 148.812 to 153.036, 0.384 pitch
+``apb_psel``, ``apb_penable``, ``apb_pwrite``     in     south  M5     x = 153.420, 153.804, 154.188
+``apb_pwdata[31:0]``                              in     south  M5     x = 154.572 to 166.476
+``apb_pstrb[3:0]``                                in     south  M5     x = 166.860 to 168.012
+``apb_pprot[2:0]``                                in     south  M5     x = 168.396 to 169.164
+``apb_prdata[31:0]``                              out    south  M5     x = 169.548 to 181.452
+``apb_pready``, ``apb_pslverr``                   out    south  M5     x = 181.836, 182.220
+``rst_n``, ``clk``                                in     south  M5     x = 224.268, 226.188
+``scan_en``, ``test_mode``                        in     south  M5     x = 228.108, 230.028
+``scan_in[16:0]``, ``scan_out[16:0]``             in,    south  M5     in pairs 0.96 apart (see "Scan")
+                                                  out
+================================================  =====  =====  =====  ==========================================
+
+The placement is written in ``flow/pins.tcl``, which finds the middle band from the core and the 84 um SRAM rows,
+so the positions above move only with the outline. Ports, protocols and registers are specified in the interface
+page (*Interface of the ASPP head*, section "Ports").
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other. The only crossing is inside the APB bridge, through two-stage
+synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
+
+The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
+run 4 (flow extraction). Skew is the spread between the earliest and the latest register.
+
+=======  ======  =========  ==========  =========  ==========  ========
+Clock    Corner  Registers  Earliest    Mean       Latest      Skew
+=======  ======  =========  ==========  =========  ==========  ========
+clk      SS      18,924     369.0 ps    377.5 ps   392.4 ps    23.3 ps
+clk      FF      18,924     232.9 ps    239.7 ps   249.9 ps    17.0 ps
+pclk     SS      93         130.8 ps    131.4 ps   132.2 ps    1.4 ps
+pclk     FF      93         81.1 ps     82.8 ps    84.0 ps     2.9 ps
+=======  ======  =========  ==========  =========  ==========  ========
+
+The registers at the ports are clocked within 8.5 ps of their clock's mean arrival at SS, TT and FF (sign-off of
+run 4, against a limit of 35 ps for ``clk``).
+
+Port budgets
+------------
+
+The block's constraints count every port budget from the mean clock arrival at the block's registers (the
+insertion delay above), so the top balances its tree to that point. The uncertainty is 21 ps for setup and 8 ps
+for hold on every clock, with 5% OCV. Input drivers are ``BUFx2_ASAP7_75t_L`` and output loads 5 fF. The table
+gives the time outside the block (the SDC's input and output delay), the time left inside, how much of it the
+block uses at SS (inside less the setup slack), and the worst hold slack at FF. The input and output streams are
+data, valid, last and user.
+
+=======================  ========  ========  ========  ===========  ===========
+Ports                    Outside   Inside    Used      Setup slack  Hold slack
+                                                       SS           FF
+=======================  ========  ========  ========  ===========  ===========
+input stream             460 ps    249 ps    247 ps    +2.0 ps      +5.7 ps
+``s_axis_tready``        460 ps    249 ps    254 ps    **-4.6 ps**  +98.9 ps
+output stream            320 ps    389 ps    304 ps    +84.8 ps     +59.1 ps
+``m_axis_tready``        320 ps    389 ps    363 ps    +25.8 ps     +35.7 ps
+APB inputs               5 ns      5 ns      0.49 ns   +4.51 ns     +21.6 ps
+APB outputs              5 ns      5 ns      0.40 ns   +4.60 ns     +69.2 ps
+``rst_n``                354.5 ps  354.5 ps  277 ps    +77.1 ps     +45.3 ps
+``presetn``              5 ns      5 ns      0.22 ns   +4.78 ns     +32.9 ps
+=======================  ========  ========  ========  ===========  ===========
+
+Sign-off reports the worst path of the whole mode at each corner. We took the slack of each group from our own
+timing run in the functional mode on sign-off's run-4 database and extraction, with the block's SDC. Where
+sign-off names the same path (input stream, ``s_axis_tready``, APB inputs, the input stream's hold) the two agree
+to 0.1 ps. In scan shift every port has half of the 10 ns period outside the block, and the worst setup slack at
+SS is +4.51 ns at the inputs and +4.64 ns at the outputs (sign-off).
+
+Resets
+------
+
+Both resets are active low, may be asserted asynchronously, and take effect and release on an edge of their own
+clock through a two-stage synchronizer. Both clocks must run while either reset is low. The sequence and what each
+port does meanwhile are specified in *Interface of the ASPP head*, sections "Resets" and "Minimum reset lengths".
+
+===========  =============================================================
+Reset        Minimum time low
+===========  =============================================================
+``rst_n``    the longer of 4 ``clk`` and 4 ``pclk`` periods (40 ns)
+``presetn``  the longer of 4 ``pclk`` and 4 ``clk`` periods (40 ns)
+===========  =============================================================
+
+At power-up we start both clocks, hold both resets low for at least 40 ns and release them in either order. After
+reset ``CTRL.ENABLE`` is 0, so software loads the weights and scales over APB and then sets it. A reset of one
+domain alone is allowed at any time.
+
+Scan
+----
+
+The block has full scan with 17 chains, stitched by location. Chains 0 to 15 are on ``clk`` and chain 16 on
+``pclk``. Lengths and polarity were traced from the run-4 netlist with ``scripts/scan_chains.py``. An inverting
+chain delivers the complement of the bit shifted in.
+
+=====  =====  ========  ==========  ==================  =================
+Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
+=====  =====  ========  ==========  ==================  =================
+0      clk    1,182     no          12.012              12.972
+1      clk    1,183     yes         34.764              35.724
+2      clk    1,183     yes         57.564              58.524
+3      clk    1,183     yes         80.364              81.324
+4      clk    1,182     no          103.164             104.124
+5      clk    1,183     yes         125.916             126.876
+6      clk    1,183     yes         143.388             144.348
+7      clk    1,183     yes         185.964             186.924
+8      clk    1,182     no          194.316             195.276
+9      clk    1,183     yes         217.068             218.028
+10     clk    1,183     yes         239.868             240.828
+11     clk    1,183     yes         262.668             263.628
+12     clk    1,182     no          285.468             286.428
+13     clk    1,183     yes         308.220             309.180
+14     clk    1,183     yes         331.020             331.980
+15     clk    1,183     yes         353.820             354.780
+16     pclk   93        yes         139.404             140.364
+=====  =====  ========  ==========  ==================  =================
+
+All 19,017 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
+``presetn`` are held at 1, and both clocks run at 100 MHz. ``test_mode`` opens the clock gates, takes the reset
+pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
+``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passes every chain of the run-4
+netlist.
+
+Power connection and bumps
+--------------------------
+
+The block has one supply, VDD, and its ground, VSS. It has no supply pins at its edge and no ring. The package
+bumps sit over the block on a 50 um array from the die's lower left corner, at (25 + 50i, 25 + 50j) um, VDD where
+i + j is even and VSS where it is odd. Each bump is a 16 um square pad that lands on every M9 strap of its rail
+that it touches, two or three straps. That gives 35 bumps (18 VDD, 17 VSS) and 38 VDD and 40 VSS feed points,
+which are sign-off's power sources (``signoff/bumps.toml``).
+
+========  ======  ======  ======  ======  ======  ======  ======
+y \\ x    25      75      125     175     225     275     325
+========  ======  ======  ======  ======  ======  ======  ======
+225       VDD     VSS     VDD     VSS     VDD     VSS     VDD
+175       VSS     VDD     VSS     VDD     VSS     VDD     VSS
+125       VDD     VSS     VDD     VSS     VDD     VSS     VDD
+75        VSS     VDD     VSS     VDD     VSS     VDD     VSS
+25        VDD     VSS     VDD     VSS     VDD     VSS     VDD
+========  ======  ======  ======  ======  ======  ======  ======
+
+The top's bump array must match this map in pitch, phase and rail. M9 is the block's top metal and runs over the
+whole core, so a top cannot bring its own straps over the block. A top that feeds it in another way, for example
+from straps on the pad layer, must land only on M9 straps of the right rail and run its own IR analysis.
+
+Power grid as built
+-------------------
+
+The table lists the straps of run 4, read from its DEF. Positions are strap centres from the die's lower left
+corner. Each rail repeats at the pitch, and the two rails of a layer interleave.
+
+=====  ===========  ========  ========  ====================  ====================  ==========
+Layer  Direction    Width     Pitch     First VSS centre      First VDD centre      Straps,
+                                                                                    VSS and VDD
+=====  ===========  ========  ========  ====================  ====================  ==========
+M1     horizontal   0.018 um  0.54 um   y = 1.08              y = 1.35              483, 483
+M2     horizontal   0.018 um  0.54 um   on the M1 rails       on the M1 rails       483, 483
+M5     vertical     0.12 um   5.4 um    x = 1.380             x = 1.572             71, 71
+M6     horizontal   0.288 um  5.4 um    y = 1.593             y = 1.977             49, 49
+M7     vertical     0.544 um  10.8 um   x = 2.080             x = 3.424             34, 34
+M8     horizontal   1.6 um    8.0 um    y = 3.08              y = 7.08              33, 32
+M9     vertical     1.6 um    8.0 um    x = 3.08              x = 7.08              46, 45
+=====  ===========  ========  ========  ====================  ====================  ==========
+
+- M1 and M2 rails follow every cell row and stop at the SRAMs. M2 is joined to M1 along the whole rail and to M5
+  through stacked vias where they cross.
+- M5 to M9 run over the SRAMs as well as the logic. One M5 pair stands off its pitch (gaps of 3.624 and 1.776 um
+  instead of 5.4 um).
+- The M6 to M7 vias are arrays of 3 x 2 cuts at pitches of 0.34 and 0.08 um, and the M8 to M9 vias 14 x 14 cuts
+  at a 0.114 um pitch, both set to meet the cut spacing rules. M5 to M6 has 2 cuts and M7 to M8 21 x 7.
+- SRAM grid: each SRAM's supply pins are M4 stripes, joined by two-cut vias to every core M5 strap that crosses
+  them (about 10,500 vias a rail over the 28 SRAMs). The SRAMs have a 1 um halo with no cells.
+- M8 and M9 carry nothing but power. Their straps end inside the core, so nothing of the grid reaches the die
+  edge.
+
+The grid's share of the M2 to M7 tracks inside the core, from ``scripts/grid_tracks.tcl`` on the run-4 DEF:
+
+=======  ==========  ======
+Layer    Direction   Share
+=======  ==========  ======
+M2       horizontal  7.0%
+M3       vertical    0.1%
+M4       horizontal  0.0%
+M5       vertical    6.3%
+M6       horizontal  13.2%
+M7       vertical    11.6%
+M2-M7    all         5.5%
+=======  ==========  ======
+
+The only M4 supply metal is inside the SRAMs, which the script does not count, and M3 carries only the small
+landing patches of the stacked vias.
+
+Static IR drop
+--------------
+
+Sign-off computes the static drop of each rail at the typical corner (0.70 V), with the power of the bench's
+sustained workload, fed at the bump points above. The specification asks for at most 3% per rail at 1.25 times
+that power, and static drop is linear in current, so the limit at the workload's own power is 2.4%.
+
+The power behind it is 135.0 mW on the workload run (``test=workload``, weights loaded at the 100 MHz APB clock,
+activity counted over 122 us of the sustained run, every pin annotated). Of that, 72.6 mW is in the SRAMs. For IR
+the specification counts each SRAM as accessed every cycle, at 1.8 mW for each of the 23 SRAMs of 256 x 128, 3.2
+mW for each of the four of 256 x 256 and 1.2 mW for the 64 x 256, which is 55.4 mW on top of the 17.2 mW that
+their Liberty views state. The other 62.4 mW is in the standard cells, and the clock network accounts for 14.0 mW
+of the total. The SRAM views are typical only and the SRAM figures are the specification's, so power and IR drop
+are estimates.
+
+======  ==================  ====================  ===================  ==================  ====================
+Rail    Worst drop, 1.0x    % of 0.70 V (as       % of 0.63 V          Worst drop, 1.25x   % of 0.63 V, 1.25x
+        (135.0 mW)          sign-off judges it)                        (168.7 mW)
+======  ==================  ====================  ===================  ==================  ====================
+VDD     15.5 mV             2.22%                 2.46%                19.4 mV             3.08%
+VSS     15.4 mV             2.20%                 2.44%                19.2 mV             3.05%
+limit                       2.4%                  2.4%                                     3%
+======  ==================  ====================  ===================  ==================  ====================
+
+As sign-off states it, against the 0.70 V of the corner at which it computes, both rails pass, with 2.77% and
+2.74% at 1.25 times the power. The same millivolts taken as a share of the slow corner's 0.63 V are over the
+limit, by up to 0.06% at the workload's power and 0.08% at 1.25 times. That reading mixes the typical corner's
+current with the slow corner's supply. The cells' current falls with the supply, so the drop at 0.63 V should be
+lower by about the same ratio, but sign-off has not computed it there. We list it as open.
+
+Where the worst drop lies (run 4):
+
+- VDD: 15.5 mV at (322.70, 190.89) um, at a ``BUFx24`` clock buffer (``clkbuf_6_9__f_clk``, which drives three
+  tree buffers and the clock gates of row store 0 and the pooled-vector SRAM). It stands at the west end of the
+  short cell rows between row store 0 and the east edge, below the pooled-vector SRAM in the north-east corner.
+  It is a local peak: the cells within 6 um of it see a median of 10.5 mV. The largest drop over an area is in
+  the dot-product array and the weight memory's read logic in the middle band between the weight banks, up to
+  15.4 mV at (279.8, 134.2) um, under the VSS bump at (275, 125).
+- VSS: 15.4 mV at (225.6, 125.8) um, at a leaf buffer of the gated clock of array column 3, in the western part
+  of the same array region and under the VDD bump at (225, 125).
+- The SRAMs appear in the solver's output as one node each. The worst are row store 2 on VDD (12.7 mV) and the
+  pooled-vector SRAM on VSS (10.5 mV).
+
+Each rail's drop peaks under the other rail's bumps, where the nearest own bumps are 50 um away, and it is highest
+where the array's current meets that spot. The maps show the drop over the die with both rails' bumps, the feed
+points and the worst point. ``make ir-maps`` draws them into ``build/ir_maps`` from the ``ir`` folder of a
+sign-off run, by default the whole run's (``IR_MAPS_INPUT`` picks another, and ``IR_MAPS_RUN`` names it in the
+titles).
+
+.. image:: ../runs/ir_vdd.png
+   :width: 640
+
+.. image:: ../runs/ir_vss.png
+   :width: 640
+
+Routing over the block
+----------------------
+
+Signals inside the block use M1 to M7, and M8 and M9 carry its power mesh alone. A top must not route any of its
+own wires over the block, on any layer up to M9. Its only connections are the signal pins on the edges and the
+bumps above. The LEF abstract blocks M1 to M7 over the whole outline and shows the M8 and M9 straps as the VDD
+and VSS pins.
+
+Views and how to rebuild them
+-----------------------------
+
+``make views`` writes the hand-off views of the final layout into ``build/views/``:
+
+- the GDS of the block
+- a LEF abstract, with the M8 and M9 straps as the supply pins
+- Liberty models at SS and FF
+- the netlist, with and without supply pins
+- SPEF at SS and FF
+- an SDC for each mode (``func`` and ``shift``)
+
+The views come from the layout that ``make final`` builds from a clean checkout, and ``make signoff`` checks it.
+The Liberty models inherit the SRAMs' typical-only timing (the constraints derate the SRAMs twice as much as the
+cells), so paths through the SRAMs are estimates at SS and FF too.
+
+Open items and estimates
+------------------------
+
+- ``s_axis_tready`` misses its 249 ps inside the block by 4.6 ps at SS (run 4). The chip team should not spend
+  more than 455 ps outside until this closes.
+- Line-buffer SRAMs 0 to 8 are clocked only 3 to 23 ps ahead of their registers at SS, against the plan's 30 to
+  50 ps. Hold into every SRAM is met. This is internal to the block.
+- IR drop as a share of 0.63 V is above the limit (section "Static IR drop"). Power and IR are estimates because
+  the SRAM views are typical only and their power is the specification's figure.
+- The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
+  been checked against it yet.
+- Sign-off's DRC deck ran on 200 of the die's 999 windows.
+- Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
+  and scan shift are.
+- Every figure here is from run 4, not from the final layout.
