@@ -128,8 +128,9 @@ clock-report:
 # PICTURES
 # The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement
 PICTURE_DEF = $(LAYOUT)/6_final.def
+PICTURE_RESOLUTION = 0.25
 picture:
-	DEF=$(PICTURE_DEF) PNG=$(BUILD)/layout.png PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
+	DEF=$(PICTURE_DEF) PNG=$(BUILD)/layout.png RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
 
 FORCE:

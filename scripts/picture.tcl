@@ -9,6 +9,10 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
 read_def $::env(DEF)
 
 # Cells, macros and pins without the power grid
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PNG)
