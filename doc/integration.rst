@@ -4,12 +4,13 @@ Integration notes for the ASPP head
 The ASPP head is one flat hard block in ASAP7. It takes an encoder map on a 256-bit AXI4-Stream from the west,
 returns the upsampled result on a 128-bit AXI4-Stream to the east, and is programmed over APB4 from the south. It
 runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100 MHz clock. The die is
-366.768 x 262.71 um and holds 28 SRAMs and about 97,000 standard cells. Power comes from package bumps over the
-block, which land on its own M9 straps.
+366.768 x 262.71 um and holds 28 SRAMs and 98,521 standard cells, not counting taps, fill and decaps. Power comes
+from package bumps over the block, which land on its own M9 straps.
 
-Unless a row says otherwise, every figure here comes from run 4, the first layout of the frozen RTL, and its whole
-sign-off run (run record "Run 4: the signed-off layout"). The figures will be brought up to date on the final
-layout. The block is **not signed off** yet (see "Open items").
+The layout handed off is run 14 after its ECO ("run 14's ECO", run record "Run 14 ECO: hold on the stream inputs,
+on sign-off's own timing"), and the figures here come from it unless a section says otherwise. The IR drop figures
+and the views are still those of run 4, the first layout of the frozen RTL, and are marked so. Whether the whole
+sign-off run passes on run 14's ECO is not known yet, and the block is **not signed off** (see "Open items").
 
 Pins
 ----
@@ -17,7 +18,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on the layer's track grid. The input stream is
 on the west edge and the output stream on the east edge, both within the middle logic band between the two SRAM
 rows. APB, clocks, resets and test pins are on the south edge. Positions are along the edge from the die's lower
-left corner, as placed in run 4. Bits of a bus are placed in order, with bit 0 lowest.
+left corner, as placed in run 14's ECO. Bits of a bus are placed in order, with bit 0 lowest.
 
 ================================================  =====  =====  =====  ==========================================
 Port                                              Dir    Side   Layer  Position along the edge (um)
@@ -45,8 +46,9 @@ Port                                              Dir    Side   Layer  Position 
 ================================================  =====  =====  =====  ==========================================
 
 The placement is written in ``flow/pins.tcl``, which finds the middle band from the core and the 84 um SRAM rows,
-so the positions above move only with the outline. Ports, protocols and registers are specified in the interface
-page (*Interface of the ASPP head*, section "Ports").
+so the positions above move only with the outline. The script has not changed since run 4. We read all 524 pins
+of the DEF of run 14's ECO, and each has the layer, size and position in the table. Ports, protocols and registers
+are specified in the interface page (*Interface of the ASPP head*, section "Ports").
 
 Clocks
 ------
@@ -55,19 +57,36 @@ Clocks
 synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
 
 The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
-run 4 (flow extraction). Skew is the spread between the earliest and the latest register.
+run 14's ECO. The report reads sign-off's extraction of the layout just before the ECO. None of the nets that the
+ECO changed or added reaches a clock pin, so the tree is the same in both. Skew is the spread between the earliest
+and the latest register.
 
 =======  ======  =========  ==========  =========  ==========  ========
 Clock    Corner  Registers  Earliest    Mean       Latest      Skew
 =======  ======  =========  ==========  =========  ==========  ========
-clk      SS      18,924     369.0 ps    377.5 ps   392.4 ps    23.3 ps
-clk      FF      18,924     232.9 ps    239.7 ps   249.9 ps    17.0 ps
-pclk     SS      93         130.8 ps    131.4 ps   132.2 ps    1.4 ps
-pclk     FF      93         81.1 ps     82.8 ps    84.0 ps     2.9 ps
+clk      SS      18,926     337.3 ps    350.9 ps   369.1 ps    31.7 ps
+clk      FF      18,926     218.3 ps    228.5 ps   249.3 ps    31.0 ps
+pclk     SS      93         124.8 ps    125.5 ps   125.8 ps    1.0 ps
+pclk     FF      93         75.9 ps     76.6 ps    77.0 ps     1.2 ps
 =======  ======  =========  ==========  =========  ==========  ========
 
-The registers at the ports are clocked within 8.5 ps of their clock's mean arrival at SS, TT and FF (sign-off of
-run 4, against a limit of 35 ps for ``clk``).
+The registers at the ports stand against their clock's mean arrival as below (same report, negative is earlier
+than the mean). Sign-off's own check of them, with its limit of 35 ps for ``clk``, was not part of the timing run
+on run 14's ECO.
+
+===================  =====  =========  =================  =================
+Ports                Clock  Registers  SS (ps)            FF (ps)
+===================  =====  =========  =================  =================
+input stream         clk    261        -13.6 to +1.0      +1.5 to +10.7
+``s_axis_tready``    clk    1          -11.9              +3.9
+output stream        clk    133        -8.4 to +13.1      -4.3 to +6.2
+``m_axis_tready``    clk    270        -8.4 to +13.1      -4.3 to +6.2
+APB inputs           pclk   53         -0.6 to +0.3       -0.7 to +0.5
+APB outputs          pclk   36         -0.6 to +0.2       -0.7 to +0.3
+===================  =====  =========  =================  =================
+
+Every SRAM is clocked ahead of the registers that feed it, by 34.3 to 46.2 ps at SS and 21.6 to 31.0 ps at FF, and
+the clock report passes at both corners. This is internal to the block.
 
 Port budgets
 ------------
@@ -83,21 +102,32 @@ data, valid, last and user.
 Ports                    Outside   Inside    Used      Setup slack  Hold slack
                                                        SS           FF
 =======================  ========  ========  ========  ===========  ===========
-input stream             460 ps    249 ps    247 ps    +2.0 ps      +5.7 ps
-``s_axis_tready``        460 ps    249 ps    254 ps    **-4.6 ps**  +98.9 ps
-output stream            320 ps    389 ps    304 ps    +84.8 ps     +59.1 ps
-``m_axis_tready``        320 ps    389 ps    363 ps    +25.8 ps     +35.7 ps
-APB inputs               5 ns      5 ns      0.49 ns   +4.51 ns     +21.6 ps
-APB outputs              5 ns      5 ns      0.40 ns   +4.60 ns     +69.2 ps
-``rst_n``                354.5 ps  354.5 ps  277 ps    +77.1 ps     +45.3 ps
-``presetn``              5 ns      5 ns      0.22 ns   +4.78 ns     +32.9 ps
+input stream             460 ps    249 ps    248.6 ps  +0.4 ps      +4.8 ps
+``s_axis_tready``        460 ps    249 ps    187.2 ps  +61.8 ps     +73.2 ps
+output stream            320 ps    389 ps    258.0 ps  +131.0 ps    +59.4 ps
+``m_axis_tready``        320 ps    389 ps    359.7 ps  +29.3 ps     +23.6 ps
+APB inputs               5 ns      5 ns      0.54 ns   +4.46 ns     +27.2 ps
+APB outputs              5 ns      5 ns      0.34 ns   +4.66 ns     +71.7 ps
+``rst_n``                354.5 ps  354.5 ps  222.6 ps  +131.9 ps    +12.7 ps
+``presetn``              5 ns      5 ns      0.24 ns   +4.76 ns     +45.6 ps
 =======================  ========  ========  ========  ===========  ===========
 
-Sign-off reports the worst path of the whole mode at each corner. We took the slack of each group from our own
-timing run in the functional mode on sign-off's run-4 database and extraction, with the block's SDC. Where
-sign-off names the same path (input stream, ``s_axis_tready``, APB inputs, the input stream's hold) the two agree
-to 0.1 ps. In scan shift every port has half of the 10 ns period outside the block, and the worst setup slack at
-SS is +4.51 ns at the inputs and +4.64 ns at the outputs (sign-off).
+Every slack in the table is sign-off's, from its timing run on run 14's ECO in the functional mode with its own
+extraction of that layout. The input stream uses all but 0.4 ps of its 249 ps, so the top must keep the stream's
+input delay within 460 ps.
+
+Sign-off lists only the worst path into each endpoint, which hides a port's path wherever another path into the
+same register is worse. That happened at one register behind ``m_axis_tready``, where a path from the upsampler
+reads +22.8 ps of hold at FF. We timed that port in a session of our own in OpenSTA, on the netlist of run 14's
+ECO with the project SDC in the functional mode, FF libraries and sign-off's extraction of the layout just before
+the ECO. The ECO only added delay buffers on input stream data pins and changed the port buffers' threshold
+voltage, so that extraction covers the path. The session reads +35.4 ps on the hidden path and +23.9 ps at the
+register that sign-off names with +23.6 ps, so the table keeps sign-off's figure. On the hold of the other groups
+at FF the session and sign-off agree within 0.4 ps.
+
+In scan shift every port has half of the 10 ns period outside the block. Sign-off on run 14's ECO reads a worst
+setup slack at SS of +4.46 ns at the inputs and +4.64 ns at the outputs in that mode, and the same hold at FF as
+in the functional mode.
 
 Resets
 ------
@@ -121,8 +151,8 @@ Scan
 ----
 
 The block has full scan with 17 chains, stitched by location. Chains 0 to 15 are on ``clk`` and chain 16 on
-``pclk``. Lengths and polarity were traced from the run-4 netlist with ``scripts/scan_chains.py``. An inverting
-chain delivers the complement of the bit shifted in.
+``pclk``. Lengths and polarity were traced from the netlist of run 14's ECO with ``scripts/scan_chains.py``. An
+inverting chain delivers the complement of the bit shifted in.
 
 =====  =====  ========  ==========  ==================  =================
 Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
@@ -131,7 +161,7 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 1      clk    1,183     yes         34.764              35.724
 2      clk    1,183     yes         57.564              58.524
 3      clk    1,183     yes         80.364              81.324
-4      clk    1,182     no          103.164             104.124
+4      clk    1,183     yes         103.164             104.124
 5      clk    1,183     yes         125.916             126.876
 6      clk    1,183     yes         143.388             144.348
 7      clk    1,183     yes         185.964             186.924
@@ -139,18 +169,18 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 9      clk    1,183     yes         217.068             218.028
 10     clk    1,183     yes         239.868             240.828
 11     clk    1,183     yes         262.668             263.628
-12     clk    1,182     no          285.468             286.428
+12     clk    1,183     yes         285.468             286.428
 13     clk    1,183     yes         308.220             309.180
 14     clk    1,183     yes         331.020             331.980
 15     clk    1,183     yes         353.820             354.780
 16     pclk   93        yes         139.404             140.364
 =====  =====  ========  ==========  ==================  =================
 
-All 19,017 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
+All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
 ``presetn`` are held at 1, and both clocks run at 100 MHz. ``test_mode`` opens the clock gates, takes the reset
 pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
-``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passes every chain of the run-4
-netlist.
+``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the run-4
+netlist. It has not been run on the netlist of run 14's ECO.
 
 Power connection and bumps
 --------------------------
@@ -178,8 +208,9 @@ from straps on the pad layer, must land only on M9 straps of the right rail and 
 Power grid as built
 -------------------
 
-The table lists the straps of run 4, read from its DEF. Positions are strap centres from the die's lower left
-corner. Each rail repeats at the pitch, and the two rails of a layer interleave.
+The table lists the straps of run 14's ECO, read from its DEF. The grid is the same as in run 4. Positions are
+strap centres from the die's lower left corner. Each rail repeats at the pitch, and the two rails of a layer
+interleave.
 
 =====  ===========  ========  ========  ====================  ====================  ==========
 Layer  Direction    Width     Pitch     First VSS centre      First VDD centre      Straps,
@@ -205,7 +236,8 @@ M9     vertical     1.6 um    8.0 um    x = 3.08              x = 7.08          
 - M8 and M9 carry nothing but power. Their straps end inside the core, so nothing of the grid reaches the die
   edge.
 
-The grid's share of the M2 to M7 tracks inside the core, from ``scripts/grid_tracks.tcl`` on the run-4 DEF:
+The grid's share of the M2 to M7 tracks inside the core, from ``scripts/grid_tracks.tcl`` on the DEF of run 14's
+ECO:
 
 =======  ==========  ======
 Layer    Direction   Share
@@ -224,6 +256,9 @@ landing patches of the stacked vias.
 
 Static IR drop
 --------------
+
+The figures in this section are those of run 4 and its whole sign-off run. They have not been computed on run
+14's ECO and will be replaced by those of the final sign-off run.
 
 Sign-off computes the static drop of each rail at the typical corner (0.70 V), with the power of the bench's
 sustained workload, fed at the bump points above. The specification asks for at most 3% per rail at 1.25 times
@@ -288,31 +323,101 @@ and VSS pins.
 Views and how to rebuild them
 -----------------------------
 
-``make views`` writes the hand-off views of the final layout into ``build/views/``:
+``make views`` writes the hand-off views of a routed layout into ``build/views/``. By default it reads the layout
+after the ECO, and ``VIEW_LAYOUT`` names any other folder that holds ``1_2_yosys.v`` and
+``6_final.{def,gds,odb}``. The views of run 14's ECO have not been built yet, so the figures in this section are
+those of run 4.
 
-- the GDS of the block
-- a LEF abstract, with the M8 and M9 straps as the supply pins
-- Liberty models at SS and FF
-- the netlist, with and without supply pins
-- SPEF at SS and FF
-- an SDC for each mode (``func`` and ``shift``)
+=====================================  ====================================================================
+File                                   Contents
+=====================================  ====================================================================
+``aspp_head.gds``                      the flow's final GDS, with the 28 SRAMs as the kit's empty cells
+``aspp_head.lef``                      abstract of 366.768 x 262.71 um with the 524 signal pins on the die
+                                       edge (396 on M4, 128 on M5), VDD and VSS as pins on their M8 and M9
+                                       straps, and blockages on M1 to M7 over the whole outline
+``aspp_head.v``                        netlist without taps, fill and decaps
+``aspp_head.pg.v``                     netlist with every cell and with VDD and VSS ports
+``SS.spef``, ``FF.spef``               sign-off's extraction of the layout (the same file, since ASAP7 has
+                                       one set of extraction rules)
+``aspp_head.func.sdc``,                each mode's constraints as flat SDC, with its written reason above
+``aspp_head.shift.sdc``                each exception
+``aspp_head_func_SS.lib``,             timing models, one for each mode and corner
+``aspp_head_func_FF.lib``,
+``aspp_head_shift_SS.lib``,
+``aspp_head_shift_FF.lib``
+``port_arcs.rst``                      the port-arc comparison below
+=====================================  ====================================================================
 
-The views come from the layout that ``make final`` builds from a clean checkout, and ``make signoff`` checks it.
-The Liberty models inherit the SRAMs' typical-only timing (the constraints derate the SRAMs twice as much as the
-cells), so paths through the SRAMs are estimates at SS and FF too.
+Each timing model is written in a session of its own with that corner's libraries alone. The clock ports are left
+undriven there, so that the top counts its own clock driver once, and the data inputs keep the BUFx2 driver under
+which the block was closed. The setup and hold arcs carry the block's 5% derates, but the clock to output arcs do
+not, so the top must keep its usual 5% cell derate on the block's instance and set no check derate on it. The
+models inherit the SRAMs' typical-only timing (the constraints derate the SRAMs twice as much as the cells), so
+paths through the SRAMs are estimates at SS and FF too.
+
+Each flat SDC is written by OpenSTA from the project SDC with the mode fixed, on the netlist and SPEF with SS and
+FF loaded together. Its port budgets count from the clock pin of the register nearest the mean clock arrival at
+both corners (``-reference_pin``), so it applies to the block's netlist in flat timing. Sign-off picks that
+register for each corner, so a port's slack in the flat file can differ from sign-off's by a ps or two (1.5 ps on
+run 4).
+
+Every view is read back once: the LEF with the technology LEF, the GDS with KLayout, each Liberty model by OpenSTA
+as the one cell of a top, and each SDC by OpenSTA with the netlist and SPEF. The netlist and SPEF are read in the
+block's own arc sessions, and ``aspp_head.pg.v`` is not read back. On run 4 the SDC files gave no warning and a
+clean ``check_setup``. In shift mode these sessions read copies of the register libraries without the condition on
+the clock gates' falling arc, as sign-off does, because otherwise the registers behind the open gates go untimed.
+
+The port-arc comparison times both sides in OpenSTA under the project SDC of the mode, with propagated clocks and
+with the port delays counted from the clock port, so that the delays drop out of both sides. The block's side
+reads the netlist and SPEF. The model's side reads one corner's model as the only cell of a top with the block's
+ports, keeps the cell derate and leaves out the block's path exceptions, which name its registers. An input's arc
+is its setup or hold time at the pin, and an output's arc its clock to output delay. The tolerance is 2 ps on the
+arcs of ``clk`` and 20 ps on those of ``pclk``, and an arc that only one side has fails too. On run 4 every core
+clock arc matched within 1.1 ps. The APB inputs pass the bridge's decode logic to several registers, and there the
+model is up to 6.7 ps optimistic on hold (under the 8 ps hold uncertainty) and up to 15.9 ps pessimistic.
+
+Model minus block on run 4, smallest to largest over the group's ports (ps):
+
+=============  =====  =============  ============  =============  ============
+Ports          Check  func SS        func FF       shift SS       shift FF
+=============  =====  =============  ============  =============  ============
+input stream   setup  -0.2 to +0.0   -0.1 to +0.0  -0.2 to +0.0   -0.1 to +0.0
+input stream   hold   +0.0 to +0.2   -0.1 to +0.2  +0.0 to +0.2   -0.1 to +0.2
+stream ready   max    -0.0 to -0.0   +0.1 to +0.1  +0.4 to +0.4   +0.4 to +0.4
+stream ready   min    -0.1 to -0.1   -0.3 to -0.3  -0.1 to -0.1   -0.2 to -0.2
+output stream  max    +0.4 to +0.9   +0.3 to +0.5  +0.4 to +0.9   +0.3 to +0.5
+output stream  min    -0.2 to +0.2   -0.3 to -0.0  -0.2 to +0.6   -0.3 to +0.0
+output ready   setup  -0.1 to -0.1   -0.1 to -0.1  -0.1 to -0.1   -0.1 to -0.1
+output ready   hold   +0.2 to +0.2   +0.7 to +0.7  +0.2 to +0.2   +0.7 to +0.7
+APB inputs     setup  -0.2 to +12.9  -0.2 to +6.2  -0.2 to +12.9  -0.2 to +6.0
+APB inputs     hold   -6.7 to +15.9  -6.0 to +8.4  -6.7 to +15.9  -6.0 to +8.4
+APB outputs    max    -0.4 to +0.5   -0.0 to +0.4  -0.1 to +0.5   +0.2 to +0.4
+APB outputs    min    -0.2 to +0.2   -0.0 to +0.1  -0.2 to +5.9   -0.0 to +1.9
+resets         setup  -0.0 to +3.1   -0.1 to +3.1  none           none
+resets         hold   -2.0 to +0.1   -2.1 to +0.1  none           none
+test           setup  -0.2 to +0.3   -0.1 to +0.4  -0.2 to +0.3   -0.1 to +0.4
+test           hold   -0.3 to +0.2   -0.3 to +0.2  -0.3 to +0.2   -0.3 to +0.2
+test           max    none           none          +0.4 to +1.1   +0.2 to +0.7
+test           min    none           none          -0.3 to +0.6   -0.4 to +0.2
+=============  =====  =============  ============  =============  ============
+
+"none" marks ports that the mode holds constant (scan outputs in func, resets in shift).
 
 Open items and estimates
 ------------------------
 
-- ``s_axis_tready`` misses its 249 ps inside the block by 4.6 ps at SS (run 4). The chip team should not spend
-  more than 455 ps outside until this closes.
-- Line-buffer SRAMs 0 to 8 are clocked only 3 to 23 ps ahead of their registers at SS, against the plan's 30 to
-  50 ps. Hold into every SRAM is met. This is internal to the block.
-- IR drop as a share of 0.63 V is above the limit (section "Static IR drop"). Power and IR are estimates because
-  the SRAM views are typical only and their power is the specification's figure.
+- Sign-off's slack check passes on run 14's ECO in both modes, with +0.4 ps of setup at SS and +4.8 ps of hold at
+  FF at the worst. The project's own clock report passes at both corners.
+- Our aim of 5 ps of margin is met on hold except at 3 input stream registers, and missed on setup at 21 input
+  stream registers. Their window between setup at SS and hold at FF is only 13 to 20 ps, and each ps of hold delay
+  costs about two at SS (run record "Run 14 ECO: hold on the stream inputs, on sign-off's own timing").
+- Whether the whole sign-off run passes on run 14's ECO is not known yet. Only its timing has been read here.
+- IR drop as a share of 0.63 V was above the limit on run 4 (section "Static IR drop"). Power and IR are estimates
+  because the SRAM views are typical only and their power is the specification's figure.
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
-- Sign-off's DRC deck ran on 200 of the die's 999 windows.
+- Sign-off's DRC deck ran on 200 of the die's 999 windows (run 4).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.
-- Every figure here is from run 4, not from the final layout.
+- The IR figures and the views are still those of run 4, and the scan shift simulation has not been run on the
+  netlist of run 14's ECO.
