@@ -277,10 +277,12 @@ if {$stage eq "placed"} {
         }
         set chained [expr {$chained + $length}]
 
-        # The tail reaches the scan output through the bypass gate, maybe through buffers
+        # The tail reaches the scan output through the bypass gate, maybe through buffers and inverters.
+        # Repair can put a tree of them on a tail that also drives logic, so the search goes 12 deep
+        # through those cells and the AND gate alone.
         set reaches 0
         set pending [list $tail]
-        for {set depth 0} {$depth < 6 && [llength $pending]} {incr depth} {
+        for {set depth 0} {$depth < 12 && [llength $pending]} {incr depth} {
             set next {}
             foreach net $pending {
                 foreach bterm [$net getBTerms] {
@@ -290,6 +292,7 @@ if {$stage eq "placed"} {
                 }
                 foreach iterm [net_loads $net] {
                     if {[[$iterm getMTerm] getName] eq "SI"} continue
+                    if {![regexp {^(BUF|HB|INV|AND2)} [[[$iterm getInst] getMaster] getName]]} continue
                     foreach output [[$iterm getInst] getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                             lappend next [$output getNet]
