@@ -8,9 +8,9 @@ runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100
 from package bumps over the block, which land on its own M9 straps.
 
 The layout handed off is run 14 after its ECO ("run 14's ECO", run record "Run 14 ECO: hold on the stream inputs,
-on sign-off's own timing"), and the figures here come from it unless a section says otherwise. The IR drop figures
-and the views are still those of run 4, the first layout of the frozen RTL, and are marked so. Whether the whole
-sign-off run passes on run 14's ECO is not known yet, and the block is **not signed off** (see "Open items").
+on sign-off's own timing"), and the figures here come from it unless a section says otherwise. The release run,
+``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, gave SIGNOFF PASS on it (see "Open items" for what
+stays open).
 
 Pins
 ----
@@ -179,8 +179,8 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
 ``presetn`` are held at 1, and both clocks run at 100 MHz. ``test_mode`` opens the clock gates, takes the reset
 pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
-``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the run-4
-netlist. It has not been run on the netlist of run 14's ECO.
+``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the netlist
+of run 14's ECO in the release run.
 
 Power connection and bumps
 --------------------------
@@ -257,48 +257,38 @@ landing patches of the stacked vias.
 Static IR drop
 --------------
 
-The figures in this section are those of run 4 and its whole sign-off run. They have not been computed on run
-14's ECO and will be replaced by those of the final sign-off run.
-
+The figures in this section come from the release run (``make signoff SIGNOFF_ARGS=--release`` on run 14's ECO).
 Sign-off computes the static drop of each rail at the typical corner (0.70 V), with the power of the bench's
 sustained workload, fed at the bump points above. The specification asks for at most 3% per rail at 1.25 times
 that power, and static drop is linear in current, so the limit at the workload's own power is 2.4%.
 
-The power behind it is 135.0 mW on the workload run (``test=workload``, weights loaded at the 100 MHz APB clock,
-activity counted over 122 us of the sustained run, every pin annotated). Of that, 72.6 mW is in the SRAMs. For IR
-the specification counts each SRAM as accessed every cycle, at 1.8 mW for each of the 23 SRAMs of 256 x 128, 3.2
-mW for each of the four of 256 x 256 and 1.2 mW for the 64 x 256, which is 55.4 mW on top of the 17.2 mW that
-their Liberty views state. The other 62.4 mW is in the standard cells, and the clock network accounts for 14.0 mW
-of the total. The SRAM views are typical only and the SRAM figures are the specification's, so power and IR drop
-are estimates.
+The power behind it is 134.7 mW on the workload run (``test=workload``, weights loaded at the 100 MHz APB clock,
+activity counted over 122 us of the sustained run). Of that, 72.6 mW is in the SRAMs, where the specification
+counts each SRAM as accessed every cycle, at 1.8 mW for each of the 23 SRAMs of 256 x 128, 3.2 mW for each of the
+four of 256 x 256 and 1.2 mW for the 64 x 256, on top of what their Liberty views state. The clock network takes
+13.6 mW and leakage 3.8 mW. The SRAM views are typical only and the SRAM figures are the specification's, so power
+and IR drop are estimates.
 
-======  ==================  ====================  ===================  ==================  ====================
-Rail    Worst drop, 1.0x    % of 0.70 V (as       % of 0.63 V          Worst drop, 1.25x   % of 0.63 V, 1.25x
-        (135.0 mW)          sign-off judges it)                        (168.7 mW)
-======  ==================  ====================  ===================  ==================  ====================
-VDD     15.5 mV             2.22%                 2.46%                19.4 mV             3.08%
-VSS     15.4 mV             2.20%                 2.44%                19.2 mV             3.05%
-limit                       2.4%                  2.4%                                     3%
-======  ==================  ====================  ===================  ==================  ====================
+======  ==================  ===================  ===================  ==================  ====================
+Rail    Worst drop, 1.0x    % of 0.70 V          % of 0.63 V          Worst drop, 1.25x   % of 0.70 V, 1.25x
+        (134.7 mW)          (sign-off's figure)                       (168.4 mW)
+======  ==================  ===================  ===================  ==================  ====================
+VDD     15.1 mV             2.16%                2.40%                18.9 mV             2.70%
+VSS     15.3 mV             2.18%                2.42%                19.1 mV             2.73%
+limit                       2.4%                 2.4%                                     3%
+======  ==================  ===================  ===================  ==================  ====================
 
-As sign-off states it, against the 0.70 V of the corner at which it computes, both rails pass, with 2.77% and
-2.74% at 1.25 times the power. The same millivolts taken as a share of the slow corner's 0.63 V are over the
-limit, by up to 0.06% at the workload's power and 0.08% at 1.25 times. That reading mixes the typical corner's
-current with the slow corner's supply. The cells' current falls with the supply, so the drop at 0.63 V should be
-lower by about the same ratio, but sign-off has not computed it there. We list it as open.
+Against the 0.70 V of the corner at which sign-off computes, both rails pass, with 2.70% and 2.73% at 1.25 times
+the power. The same millivolts taken as a share of the slow corner's 0.63 V reach the limit on VDD and exceed it
+on VSS by 0.02%. That reading mixes the typical corner's current with the slow corner's supply, and sign-off has
+not computed the drop at 0.63 V. We list it as open.
 
-Where the worst drop lies (run 4):
+Where the worst drop lies (release run):
 
-- VDD: 15.5 mV at (322.70, 190.89) um, at a ``BUFx24`` clock buffer (``clkbuf_6_9__f_clk``, which drives three
-  tree buffers and the clock gates of row store 0 and the pooled-vector SRAM). It stands at the west end of the
-  short cell rows between row store 0 and the east edge, below the pooled-vector SRAM in the north-east corner.
-  It is a local peak: the cells within 6 um of it see a median of 10.5 mV. The largest drop over an area is in
-  the dot-product array and the weight memory's read logic in the middle band between the weight banks, up to
-  15.4 mV at (279.8, 134.2) um, under the VSS bump at (275, 125).
-- VSS: 15.4 mV at (225.6, 125.8) um, at a leaf buffer of the gated clock of array column 3, in the western part
-  of the same array region and under the VDD bump at (225, 125).
-- The SRAMs appear in the solver's output as one node each. The worst are row store 2 on VDD (12.7 mV) and the
-  pooled-vector SRAM on VSS (10.5 mV).
+- VDD: 15.1 mV at (286.8, 133.1) um, at a clock buffer of the dot-product array's gated clock
+  (``clkbuf_3_6__f__023251_``), in the middle band between the weight banks.
+- VSS: 15.3 mV at (237.8, 125.8) um, at the root buffer of the same gated clock (``clkbuf_0__023251_``), under the
+  VDD bump at (225, 125).
 
 Each rail's drop peaks under the other rail's bumps, where the nearest own bumps are 50 um away, and it is highest
 where the array's current meets that spot. The maps show the drop over the die with both rails' bumps, the feed
@@ -325,8 +315,8 @@ Views and how to rebuild them
 
 ``make views`` writes the hand-off views of a routed layout into ``build/views/``. By default it reads the layout
 after the ECO, and ``VIEW_LAYOUT`` names any other folder that holds ``1_2_yosys.v`` and
-``6_final.{def,gds,odb}``. The views of run 14's ECO have not been built yet, so the figures in this section are
-those of run 4.
+``6_final.{def,gds,odb}``. The figures in this section come from the views of run 14's ECO, built and read back
+by the release run.
 
 =====================================  ====================================================================
 File                                   Contents
@@ -364,7 +354,7 @@ run 4).
 Every view is read back once: the LEF with the technology LEF, the GDS with KLayout, each Liberty model by OpenSTA
 as the one cell of a top, and each SDC by OpenSTA with the netlist and SPEF. The netlist and SPEF are read in the
 block's own arc sessions, and ``aspp_head.pg.v`` is not read back. On run 4 the SDC files gave no warning and a
-clean ``check_setup``. In shift mode these sessions read copies of the register libraries without the condition on
+clean ``check_setup``, and so did those of the release run. In shift mode these sessions read copies of the register libraries without the condition on
 the clock gates' falling arc, as sign-off does, because otherwise the registers behind the open gates go untimed.
 
 The port-arc comparison times both sides in OpenSTA under the project SDC of the mode, with propagated clocks and
@@ -373,51 +363,55 @@ reads the netlist and SPEF. The model's side reads one corner's model as the onl
 ports, keeps the cell derate and leaves out the block's path exceptions, which name its registers. An input's arc
 is its setup or hold time at the pin, and an output's arc its clock to output delay. The tolerance is 2 ps on the
 arcs of ``clk`` and 20 ps on those of ``pclk``, and an arc that only one side has fails too. On run 4 every core
-clock arc matched within 1.1 ps. The APB inputs pass the bridge's decode logic to several registers, and there the
-model is up to 6.7 ps optimistic on hold (under the 8 ps hold uncertainty) and up to 15.9 ps pessimistic.
+clock arc matched within 1.1 ps. On the release run the comparison fails on 8 arcs, all on the pessimistic side:
+``m_axis_tready`` hold by 5.9 ps at SS and 2.7 ps at FF, and the setup of ``apb_pwdata[16]`` and ``[25]`` at SS by
+21.1 and 20.3 ps, in both modes. The APB inputs pass the bridge's decode logic to several registers, and the model
+is also up to 7.9 ps optimistic there on hold, under the 8 ps hold uncertainty. We have not found why the
+``m_axis_tready`` hold arc moved from +0.2 ps on run 4 to +5.9 ps, and the item stays open.
 
-Model minus block on run 4, smallest to largest over the group's ports (ps):
+Model minus block on the release run, smallest to largest over the group's ports (ps):
 
-=============  =====  =============  ============  =============  ============
-Ports          Check  func SS        func FF       shift SS       shift FF
-=============  =====  =============  ============  =============  ============
-input stream   setup  -0.2 to +0.0   -0.1 to +0.0  -0.2 to +0.0   -0.1 to +0.0
-input stream   hold   +0.0 to +0.2   -0.1 to +0.2  +0.0 to +0.2   -0.1 to +0.2
-stream ready   max    -0.0 to -0.0   +0.1 to +0.1  +0.4 to +0.4   +0.4 to +0.4
-stream ready   min    -0.1 to -0.1   -0.3 to -0.3  -0.1 to -0.1   -0.2 to -0.2
-output stream  max    +0.4 to +0.9   +0.3 to +0.5  +0.4 to +0.9   +0.3 to +0.5
-output stream  min    -0.2 to +0.2   -0.3 to -0.0  -0.2 to +0.6   -0.3 to +0.0
-output ready   setup  -0.1 to -0.1   -0.1 to -0.1  -0.1 to -0.1   -0.1 to -0.1
-output ready   hold   +0.2 to +0.2   +0.7 to +0.7  +0.2 to +0.2   +0.7 to +0.7
-APB inputs     setup  -0.2 to +12.9  -0.2 to +6.2  -0.2 to +12.9  -0.2 to +6.0
-APB inputs     hold   -6.7 to +15.9  -6.0 to +8.4  -6.7 to +15.9  -6.0 to +8.4
-APB outputs    max    -0.4 to +0.5   -0.0 to +0.4  -0.1 to +0.5   +0.2 to +0.4
-APB outputs    min    -0.2 to +0.2   -0.0 to +0.1  -0.2 to +5.9   -0.0 to +1.9
-resets         setup  -0.0 to +3.1   -0.1 to +3.1  none           none
-resets         hold   -2.0 to +0.1   -2.1 to +0.1  none           none
-test           setup  -0.2 to +0.3   -0.1 to +0.4  -0.2 to +0.3   -0.1 to +0.4
-test           hold   -0.3 to +0.2   -0.3 to +0.2  -0.3 to +0.2   -0.3 to +0.2
-test           max    none           none          +0.4 to +1.1   +0.2 to +0.7
-test           min    none           none          -0.3 to +0.6   -0.4 to +0.2
-=============  =====  =============  ============  =============  ============
+=============  =====  ==============  ==============  ==============  ==============
+Ports          Check  func SS         func FF         shift SS        shift FF
+=============  =====  ==============  ==============  ==============  ==============
+input stream   setup  -0.4 to -0.3    -1.4 to -0.2    -0.9 to -0.3    -0.9 to -0.3
+input stream   hold   +0.5 to +0.6    +0.3 to +0.4    +0.5 to +0.6    +0.5 to +0.6
+stream ready   max    +0.8 to +0.8    +0.8 to +0.8    +0.8 to +0.8    +0.8 to +0.8
+stream ready   min    +0.1 to +0.1    +0.3 to +0.3    +0.1 to +0.1    +0.3 to +0.3
+output stream  max    +0.5 to +1.1    +0.7 to +1.0    +0.5 to +1.1    +0.7 to +1.0
+output stream  min    -0.2 to +0.3    +0.1 to +0.3    -0.2 to +0.3    +0.1 to +0.3
+output ready   setup  -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1
+output ready   hold   +5.9 to +5.9    +2.7 to +2.7    +5.9 to +5.9    +2.7 to +2.7
+APB inputs     setup  +5.3 to +21.1   +3.0 to +8.8    +5.3 to +21.1   +3.0 to +8.8
+APB inputs     hold   -7.9 to -1.6    -6.8 to -1.6    -7.9 to -1.6    -6.8 to -1.6
+APB outputs    max    -0.3 to +0.5    +0.1 to +0.4    -0.3 to +0.5    +0.2 to +0.4
+APB outputs    min    -0.2 to +0.2    +0.0 to +0.2    -0.2 to +0.5    +0.0 to +0.3
+resets         setup  -0.1 to +5.8    -0.3 to +4.9    none            none
+resets         hold   -4.5 to +0.2    -3.8 to +0.5    none            none
+test           setup  -0.2 to +0.5    -0.3 to +0.4    -0.2 to +0.5    -0.3 to +0.4
+test           hold   -0.3 to +0.4    -0.4 to +0.5    -0.3 to +0.4    -0.4 to +0.5
+test           max    none            none            +0.5 to +1.3    +0.4 to +1.1
+test           min    none            none            -0.4 to +0.7    +0.1 to +0.5
+=============  =====  ==============  ==============  ==============  ==============
 
 "none" marks ports that the mode holds constant (scan outputs in func, resets in shift).
 
 Open items and estimates
 ------------------------
 
-- Sign-off's slack check passes on run 14's ECO in both modes, with +0.4 ps of setup at SS and +4.8 ps of hold at
-  FF at the worst. The project's own clock report passes at both corners.
+- The release run passed sign-off on run 14's ECO in both modes, with +0.4 ps of setup at SS and +4.8 ps of hold
+  at FF at the worst. The project's own clock report passes at both corners.
 - Our aim of 5 ps of margin is met on hold except at 3 input stream registers, and missed on setup at 21 input
   stream registers. Their window between setup at SS and hold at FF is only 13 to 20 ps, and each ps of hold delay
   costs about two at SS (run record "Run 14 ECO: hold on the stream inputs, on sign-off's own timing").
-- Whether the whole sign-off run passes on run 14's ECO is not known yet. Only its timing has been read here.
-- IR drop as a share of 0.63 V was above the limit on run 4 (section "Static IR drop"). Power and IR are estimates
-  because the SRAM views are typical only and their power is the specification's figure.
+- The timing models differ from the block's own timing beyond the comparison's tolerance on 8 arcs, all
+  pessimistic (section "Views and how to rebuild them").
+- IR drop as a share of 0.63 V reaches the limit on VDD and exceeds it by 0.02% on VSS (section "Static IR drop").
+  Power and IR are estimates because the SRAM views are typical only and their power is the specification's
+  figure.
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
-- Sign-off's DRC deck ran on 200 of the die's 999 windows (run 4).
+- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release layout passed the release run's
+  draw and those of four further seeds (run record of the release).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.
-- The IR figures and the views are still those of run 4, and the scan shift simulation has not been run on the
-  netlist of run 14's ECO.
