@@ -1,5 +1,5 @@
 Runs 8 and 9: stream handshakes from registers, and a port reference on the finished tree
-========================================================================================
+=========================================================================================
 
 Run 4's whole sign-off run missed one endpoint::
 

@@ -1,5 +1,5 @@
 Runs 10 to 14: SRAM clock offsets, and the input stream's capture clock
-=====================================================================
+=======================================================================
 
 SRAM clock offsets
 ------------------

@@ -5,7 +5,8 @@ One row for each run of the layout flow that decided something. Setup slack is a
 FF, both with 5% OCV and the specification's uncertainty. Cells count standard cells without taps and fill.
 Two dots mean the stage was not reached or the figure was not read. The flow's hold figures of runs 3 to 11
 include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
-sign-off command's own figures on a copy of that run's layout; the others are the flow's.
+sign-off command's own figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14
+after its ECO, and the release row is the whole sign-off run with the release bars from a clean checkout.
 
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
@@ -33,4 +34,6 @@ Run  Record                                Stage reached   WNS (ps)  TNS (ns)  H
 14   `008_sram_offsets_and_capture.rst`    sign-off        +14.6     0         -7.2      ..        ..     ..        94,999
 15   `008_sram_offsets_and_capture.rst`    sign-off        +16.7     0         -7.7      ..        ..     ..        94,999
 16s  `008_sram_offsets_and_capture.rst`    GDS             +3.5      0         -5.2      ..        ..     ..        95,001
+14e  `009_eco.rst`                         sign-off        +0.4      0         +4.8      ..        0      98,520    94,999
+14e  `010_release.rst`                     release         +0.4      0         +4.8      ..        0      98,520    94,999
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========

@@ -2,16 +2,16 @@ name,figure,value
 aspp_head,bench_pixel_cycles,384
 aspp_head,bench_workload_end_ns,247217
 aspp_head,bench_workload_start_ns,125246
-aspp_head,cell_area_um2,14930.2
+aspp_head,cell_area_um2,14982.8
 aspp_head,core_area_um2,94998.6
 aspp_head,die_area_um2,96353.6
 aspp_head,excepted_endpoints,338
 aspp_head,exceptions,10
-aspp_head,hold_slack_ns,0.00571
+aspp_head,hold_slack_ns,0.004794
 aspp_head,max_delays_ns,10.709
 aspp_head,period_ns,0.709
-aspp_head,power_mw,134.953
-aspp_head,setup_slack_ns,-0.004629
-aspp_head,synth_cells,85765
-aspp_head,timed_endpoints,85484
-aspp_head,wire_length_um,1.10395e+06
+aspp_head,power_mw,134.718
+aspp_head,setup_slack_ns,0.0004
+aspp_head,synth_cells,85584
+aspp_head,timed_endpoints,85492
+aspp_head,wire_length_um,1.10819e+06
