@@ -90,7 +90,7 @@ release    200          PASS, no violation outside the 13 rules that stock block
 11         200          PASS
 12         200          PASS
 13         200          PASS
-14         200          see below
+14         200          PASS
 =========  ===========  ========================================================
 
 How far the five draws overlap was not worked out, so they cover between 200 and 999 windows of the die. The
