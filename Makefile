@@ -116,14 +116,31 @@ clock_parasitics_final = $(clock_parasitics_final_slow) $(clock_parasitics_final
 clock_database_cts = $(RESULTS)/4_cts.odb
 clock_parasitics_cts = placement placement
 
+clock_arrivals = $(BUILD)/flow/clock_$(CLOCK_STAGE)_$(1).tsv
+
+# A corner's old arrivals are removed first, so that the comparison never reads them after a failed run
 clock-report:
-	@status=0; set -- $(clock_parasitics_$(CLOCK_STAGE)); for corner in slow fast; do \
+	@mkdir -p $(BUILD)/flow; status=0; set -- $(clock_parasitics_$(CLOCK_STAGE)); for corner in slow fast; do \
 		report=$(BUILD)/flow/clock_$(CLOCK_STAGE)_$$corner.txt; \
-		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$$1 \
+		arrivals=$(call clock_arrivals,$$corner); \
+		rm -f $$arrivals; \
+		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$$1 ARRIVALS=$$arrivals \
 			SDC=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARASITICS_TCL=$(PROJECT_ROOT)/flow/parasitics.tcl \
 			$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $$report 2>&1 || status=1; \
 		sed -n '/INSERTION DELAY\|CLOCK-REPORT/,$$p' $$report; shift; \
-	done; exit $$status
+	done; \
+	python3 $(PROJECT_ROOT)/scripts/clock_compare.py $(call clock_arrivals,slow) $(call clock_arrivals,fast) || status=1; \
+	exit $$status
+
+# CLOCK POWER
+# The clock network's share of sign-off's power run on the workload, split into upper tree, gates and leaf level
+.PHONY: clock-power
+CLOCK_POWER_DATABASE ?= $(LAYOUT)/6_final.odb
+CLOCK_POWER_TABLE ?= $(BUILD)/signoff/aspp_head/power/instances.tsv
+CLOCK_POWER_REPORT ?= $(BUILD)/signoff/aspp_head/report.json
+clock-power:
+	DATABASE=$(CLOCK_POWER_DATABASE) POWER_TABLE=$(CLOCK_POWER_TABLE) REPORT=$(CLOCK_POWER_REPORT) \
+		$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_power.tcl
 
 # PICTURES
 # The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement

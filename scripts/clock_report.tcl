@@ -1,5 +1,3 @@
-# Environment: DATABASE, PARASITICS (a SPEF file, or "placement" to estimate from the placement),
-# CORNER (slow or fast), SDC, PLATFORM_DIR, PARASITICS_TCL (the flow's wire values).
 set failures 0
 proc fail {message} {
     global failures
@@ -27,6 +25,10 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
 }
 
 # DESIGN AND PARASITICS
+if {![info exists ::env(ARRIVALS)] || $::env(ARRIVALS) eq ""} {
+    puts "CLOCK-REPORT FAIL: ARRIVALS, the file for the register arrivals, is not given"
+    exit 1
+}
 foreach name {DATABASE SDC} {
     if {![file exists $::env($name)]} {
         puts "CLOCK-REPORT FAIL: $name $::env($name) does not exist"
@@ -77,6 +79,17 @@ proc clock_pin {cell} {
     lindex [get_pins -of_objects $cell -filter "is_register_clock == 1"] 0
 }
 
+proc registers_of {cells} {
+    set found {}
+    foreach cell $cells {
+        if {[get_full_name $cell] eq "" || ![is_register $cell]} continue
+        if {[clock_pin $cell] ne ""} {
+            lappend found [get_full_name $cell]
+        }
+    }
+    lsort -unique $found
+}
+
 # REGISTER ARRIVALS
 # The tree's sinks, as the port budgets count them: rising-edge registers without macros and clock gates
 set sink_arrival [dict create]
@@ -122,9 +135,7 @@ if {$failures} {
     exit 1
 }
 
-# CLOCK PATHS
-# Where the insertion delay goes, stage by stage, for the earliest, the middle and the latest register
-# of the core clock: the cell, its delay, and the wire to the next stage with its length pin to pin
+# Odb pins along a clock path
 proc stage_driver {iterm} {
     set net [$iterm getNet]
     foreach other [$net getITerms] {
@@ -147,16 +158,237 @@ proc pin_location {iterm} {
     list $x $y
 }
 
-set unit [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set ordered [lsort -real -stride 2 -index 1 [dict filter $sink_arrival script {name time} {
-    expr {[dict get $register_clock $name] eq "clk"}
-}]]
-set picks [dict create earliest [lindex $ordered 0] middle [lindex $ordered [expr {([llength $ordered] / 4) * 2}]] \
-               latest [lindex $ordered end-1]]
+# CLOCK NETWORK
+# Walked down from each clock port through buffers, inverters and gates: the depth of each tree cell,
+# the tree cell above every cell that it drives, and whether a gate lies above each sink
+proc passes_clock {master} {
+    foreach pattern {BUF* INV* CKINV* ICG*} {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Odb keeps the bus brackets of a name escaped, and the timer's names do not
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
+
+set block [ord::get_db_block]
+set above [dict create]
+set behind_gate [dict create]
+set sink_master [dict create]
+set tree_depth [dict create]
+set tree_master [dict create]
+set output_of [dict create]
+foreach clock {clk pclk} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no net on the port $clock"
+        continue
+    }
+    set frontier [list [list [$port getNet] "" 0]]
+    set depth 0
+    while {[llength $frontier]} {
+        incr depth
+        set next {}
+        foreach entry $frontier {
+            lassign $entry net driver gated
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set name [plain_name $inst]
+                set master [[$inst getMaster] getName]
+                dict set above $name $driver
+                if {![passes_clock $master]} {
+                    dict set behind_gate $name $gated
+                    dict set sink_master $name $master
+                    continue
+                }
+                dict set tree_depth $name $depth
+                dict set tree_master $name $master
+                dict lappend level_cells($clock) $depth $name
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        dict set output_of $name $output
+                        lappend next [list [$output getNet] $name [expr {$gated || [string match ICG* $master]}]]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+}
+
+# Registers and SRAMs below each tree cell
+proc count_above {counts name} {
+    global above
+    upvar $counts count
+    set driver [dict get $above $name]
+    while {$driver ne ""} {
+        dict incr count $driver
+        set driver [dict get $above $driver]
+    }
+}
+
+set registers_below [dict create]
+set srams_below [dict create]
+set unreached {}
+dict for {name time} $sink_arrival {
+    if {![dict exists $above $name]} {
+        lappend unreached $name
+        continue
+    }
+    count_above registers_below $name
+}
+dict for {name master} $sink_master {
+    if {$master in $block_masters} {
+        count_above srams_below $name
+    }
+}
+if {[llength $unreached]} {
+    fail "[llength $unreached] registers not reached from their clock port through buffers, inverters and gates, such as [lindex $unreached 0]"
+}
+
+# REGISTER CLASSES
+# Capture registers are those that the input stream reaches, as in the port registers below
+set capture [registers_of [get_fanout -from [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}] \
+                               -endpoints_only -only_cells]]
+set register_class [dict create]
+foreach name $capture {
+    if {[dict exists $sink_arrival $name]} {
+        dict set register_class $name capture
+    }
+}
+if {![dict size $register_class]} {
+    fail "no capture registers of the input stream found"
+}
+dict for {name time} $sink_arrival {
+    if {[dict exists $register_class $name] || ![dict exists $behind_gate $name]} continue
+    dict set register_class $name [expr {[dict get $behind_gate $name] ? "gated" : "ungated"}]
+}
+if {$failures} {
+    puts "CLOCK-REPORT FAIL: $failures failures at the $corner corner"
+    exit 1
+}
+
+set arrivals_file [open $::env(ARRIVALS) w]
+puts $arrivals_file "register\tclock\tclass\tarrival_ps"
+foreach name [lsort -dictionary [dict keys $sink_arrival]] {
+    puts $arrivals_file [format "%s\t%s\t%s\t%.2f" $name [dict get $register_clock $name] \
+                             [dict get $register_class $name] [dict get $sink_arrival $name]]
+}
+close $arrivals_file
+
+puts "\nREGISTER CLASSES, $corner corner (ps)"
+puts [format "%-6s %-9s %9s %9s %9s %9s %9s" clock class registers earliest mean latest spread]
+foreach clock {clk pclk} {
+    foreach class {capture gated ungated} {
+        set times {}
+        dict for {name time} $sink_arrival {
+            if {[dict get $register_clock $name] eq $clock && [dict get $register_class $name] eq $class} {
+                lappend times $time
+            }
+        }
+        if {![llength $times]} continue
+        set earliest_time [tcl::mathfunc::min {*}$times]
+        set latest_time [tcl::mathfunc::max {*}$times]
+        puts [format "%-6s %-9s %9d %9.1f %9.1f %9.1f %9.1f" $clock $class [llength $times] $earliest_time \
+                  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $latest_time [expr {$latest_time - $earliest_time}]]
+    }
+}
+puts "Arrivals of [dict size $sink_arrival] registers written to $::env(ARRIVALS)"
+
+# REGION DRIVERS
+# The new tree names its region drivers clock_region*. A tree without them gets its top's last stage
+# instead: the clock buffers at the first depth of clk with 16 or more drivers.
+set region_drivers {}
+foreach inst [$block getInsts] {
+    if {[string match clock_region* [$inst getName]]} {
+        lappend region_drivers [plain_name $inst]
+    }
+}
+if {[llength $region_drivers]} {
+    set title "REGION DRIVERS, $corner corner (ps)"
+} else {
+    set last_depth ""
+    foreach depth [lsort -integer [dict keys $level_cells(clk)]] {
+        if {[llength [dict get $level_cells(clk) $depth]] >= 16} {
+            set last_depth $depth
+            break
+        }
+    }
+    if {$last_depth eq ""} {
+        fail "no clock_region drivers, and no depth of clk has 16 or more drivers"
+    } else {
+        foreach name [dict get $level_cells(clk) $last_depth] {
+            if {![string match ICG* [dict get $tree_master $name]]} {
+                lappend region_drivers $name
+            }
+        }
+        set title "TOP'S LAST STAGE, $corner corner (ps): no clock_region drivers, so the [llength $region_drivers]\
+                   clock buffers at depth $last_depth, the first depth of clk with 16 or more drivers"
+    }
+}
+if {[llength $region_drivers]} {
+    puts "\n$title"
+    puts [format "%-36s %-22s %6s %9s %9s %9s" driver cell depth arrival registers srams]
+    set rows {}
+    foreach name $region_drivers {
+        if {![dict exists $tree_depth $name]} {
+            fail "$name is not on a clock path from a clock port"
+            continue
+        }
+        set time [arrival [pin_of [dict get $output_of $name]]]
+        if {$time eq ""} {
+            fail "$name: no clock arrival at its output"
+            continue
+        }
+        set registers [expr {[dict exists $registers_below $name] ? [dict get $registers_below $name] : 0}]
+        set srams [expr {[dict exists $srams_below $name] ? [dict get $srams_below $name] : 0}]
+        lappend rows [list $name [dict get $tree_master $name] [dict get $tree_depth $name] $time $registers $srams]
+    }
+    foreach row [lsort -real -index 3 $rows] {
+        puts [format "%-36s %-22s %6d %9.1f %9d %9d" {*}$row]
+    }
+    if {[llength $rows]} {
+        set times [lmap row $rows { lindex $row 3 }]
+        puts [format "%d drivers: %.1f to %.1f ps, spread %.1f ps" [llength $rows] [tcl::mathfunc::min {*}$times] \
+                  [tcl::mathfunc::max {*}$times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    }
+}
+
+# CLOCK PATHS
+# Where the insertion delay goes, stage by stage, for the earliest, the middle and the latest register
+# of the core clock, and the middle ones of the gated and the ungated registers: the cell, its delay,
+# and the wire to the next stage with its length pin to pin
+proc clk_registers {classes} {
+    global sink_arrival register_clock register_class
+    lsort -real -stride 2 -index 1 [dict filter $sink_arrival script {name time} {
+        expr {[dict get $register_clock $name] eq "clk" && [dict get $register_class $name] in $classes}
+    }]
+}
+
+proc middle {ordered} {
+    lindex $ordered [expr {([llength $ordered] / 4) * 2}]
+}
+
+set ordered [clk_registers {capture gated ungated}]
+set picks [dict create earliest [lindex $ordered 0] middle [middle $ordered] latest [lindex $ordered end-1]]
+foreach class {gated ungated} {
+    set ordered [clk_registers $class]
+    if {![llength $ordered]} {
+        fail "no $class registers of clk"
+        continue
+    }
+    dict set picks $class [middle $ordered]
+}
+
+set unit [expr {double([$block getDbUnitsPerMicron])}]
 puts "\nCLOCK PATHS, $corner corner (ps, um)"
 puts [format "%-9s %-30s %9s %9s %9s %9s" register cell input "cell" wire length]
 dict for {label name} $picks {
-    set block [ord::get_db_block]
     set iterm [[$block findInst $name] findITerm CLK]
     set stages {}
     while {1} {
@@ -195,17 +427,6 @@ dict for {label name} $picks {
 # PORT REGISTERS
 # Registers that a port's input reaches, or that an output port is driven from, with their distance from
 # the mean arrival of their clock
-proc registers_of {cells} {
-    set found {}
-    foreach cell $cells {
-        if {[get_full_name $cell] eq "" || ![is_register $cell]} continue
-        if {[clock_pin $cell] ne ""} {
-            lappend found [get_full_name $cell]
-        }
-    }
-    lsort -unique $found
-}
-
 set port_groups [dict create \
     input_stream [list from {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}] \
     stream_ready [list to {s_axis_tready}] \
