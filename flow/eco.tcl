@@ -93,14 +93,14 @@ proc swap_master {instance master} {
     $instance setDoNotTouch 1
 }
 
-proc add_delay {iterm master} {
+proc add_delay {iterm master {name_base stream_hold}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     lassign [[$iterm getInst] getLocation] x y
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins $name] \
                     -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] \
-                    -buffer_name stream_hold -net_name stream_hold]
+                    -buffer_name $name_base -net_name $name_base]
     $block findInst [get_full_name $buffer]
 }
 
@@ -199,6 +199,31 @@ foreach target $targets {
     }
 }
 puts "ECO: $delays delay buffers and $swaps port buffers of another threshold voltage on [llength $targets] registers, $short of them foreseen under $hold_aim ps."
+
+# OTHER HOLD MISSES
+# Any other endpoint that misses hold in sign-off by a little gets one delay buffer in front of it,
+# where its setup slack pays for it with the aim to spare
+set other_aim 1.0
+set other_cell BUFx2_ASAP7_75t_L
+lassign [dict get $cost $other_cell] other_setup other_hold
+set others 0
+dict for {name entry} $signoff_hold {
+    lassign $entry hold start
+    if {[regexp {^s_axis_t} $start] || $hold >= $other_aim} continue
+    if {![regexp {^(.*)/([^/]+)$} $name -> instance pin]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $instance]]
+    if {$inst eq "NULL"} {
+        error "Sign-off's endpoint $name is not in the layout."
+    }
+    set setup [expr {[dict exists $signoff_setup $name] ? [lindex [dict get $signoff_setup $name] 0] : inf}]
+    if {$setup + $other_setup < $hold_aim} {
+        puts [format "ECO: %s short of hold by %.1f ps, with %.1f ps of setup, too little for a delay buffer" $name $hold $setup]
+        continue
+    }
+    add_delay [$inst findITerm $pin] $other_cell hold_delay
+    incr others
+}
+puts "ECO: $others delay buffers on other endpoints under $other_aim ps of hold in sign-off."
 
 # Only new and resized cells move
 set changed {}
