@@ -15,18 +15,24 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P
 RTL_PATHS = $(abspath $(RTL_FILES))
 
 # LAYOUT FLOW
-RESULTS = $(BUILD)/flow/results/asap7/aspp_head/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD)/flow \
-	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) $(LAYOUT_ARGS) \
+# CLOCK_TREE=band builds the band tree in flow variants of its own, beside the stock tree's
+CLOCK_TREE = stock
+FLOW_VARIANT = $(if $(filter band,$(CLOCK_TREE)),band,base)
+ECO_VARIANT = $(if $(filter band,$(CLOCK_TREE)),band_eco,eco)
+LAYOUT_STAMPS = $(if $(filter band,$(CLOCK_TREE)),$(STAMPS)/band,$(STAMPS))
+RESULTS = $(BUILD)/flow/results/asap7/aspp_head/$(FLOW_VARIANT)
+ORFS_COMMAND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(BUILD)/flow \
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS) CLOCK_TREE=$(CLOCK_TREE) $(LAYOUT_ARGS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+ORFS = $(ORFS_COMMAND) FLOW_VARIANT=$(FLOW_VARIANT)
 FLOORPLAN_INPUTS = $(CONFIG) $(PROJECT_ROOT)/tools/tools.mk $(SDC) \
 	$(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl port_cells.tcl place_repair.tcl)
-CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_setup.tcl cts_repair.tcl)
+CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_setup.tcl cts_repair.tcl cts_finish.tcl clock_top.tcl clock_regions.tcl)
 
 # Runs the recipe only when the content of the inputs differs from that of the last run
 define when_changed
-	@mkdir -p $(STAMPS)
+	@mkdir -p $(@D)
 	@hash=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then \
 		echo "$(notdir $@): inputs unchanged"; \
@@ -38,63 +44,65 @@ endef
 .PHONY: synth floorplan place cts route final eco bumps check-floorplan clock-report picture FORCE
 
 synth: $(STAMPS)/synth
-floorplan: $(STAMPS)/floorplan
-place: $(STAMPS)/place
-cts: $(STAMPS)/cts
-route: $(STAMPS)/route
-final: $(STAMPS)/final
+floorplan: $(LAYOUT_STAMPS)/floorplan
+place: $(LAYOUT_STAMPS)/place
+cts: $(LAYOUT_STAMPS)/cts
+route: $(LAYOUT_STAMPS)/route
+final: $(LAYOUT_STAMPS)/final
 
 $(STAMPS)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
 	@mkdir -p $(BUILD)/synth
 	$(call when_changed,$(RTL_PATHS) $(SDC) $(SYNTHESIS_SCRIPT),$(call synthesize,$(BUILD)/synth/aspp_head.v,$(BUILD)/synth,$(RTL_PATHS)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; false; })
 
-$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+$(LAYOUT_STAMPS)/floorplan: $(STAMPS)/synth FORCE
 	$(call when_changed,$< $(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && rm -f $(RESULTS)/2_floorplan.odb.def && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan && $(ORFS) 2_floorplan.odb.def)
 
-$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+$(LAYOUT_STAMPS)/place: $(LAYOUT_STAMPS)/floorplan FORCE
 	$(call when_changed,$< $(PLACE_INPUTS),rm -f $(RESULTS)/3_place.odb.def && $(ORFS) do-place && $(ORFS) 3_place.odb.def)
 
-$(STAMPS)/cts: $(STAMPS)/place FORCE
+$(LAYOUT_STAMPS)/cts: $(LAYOUT_STAMPS)/place FORCE
 	$(call when_changed,$< $(CTS_INPUTS),$(ORFS) do-cts)
 
-$(STAMPS)/route: $(STAMPS)/cts FORCE
+$(LAYOUT_STAMPS)/route: $(LAYOUT_STAMPS)/cts FORCE
 	$(call when_changed,$<,$(ORFS) do-route)
 
-$(STAMPS)/final: $(STAMPS)/route FORCE
+$(LAYOUT_STAMPS)/final: $(LAYOUT_STAMPS)/route FORCE
 	$(call when_changed,$<,$(ORFS) do-finish do-gds)
 
 # ECO
 # Hold on the input stream's capture registers, repaired on the final layout with sign-off's own
 # extraction of it and rerouted incrementally. It runs in a flow variant of its own, which keeps its
 # database, DEF and GDS apart from the final layout's. Its layout is the one that is judged and handed off.
-ECO_RESULTS = $(BUILD)/flow/results/asap7/aspp_head/eco
+ECO_RESULTS = $(BUILD)/flow/results/asap7/aspp_head/$(ECO_VARIANT)
 LAYOUT = $(ECO_RESULTS)
-ECO_VARS = $(BUILD)/flow/objects/asap7/aspp_head/eco/vars.sh
-ECO_PARASITICS = $(BUILD)/signoff/eco_parasitics/parasitics
-ECO_TIMING = $(BUILD)/signoff/eco_parasitics/timing
-eco: $(STAMPS)/eco
+ECO_VARS = $(BUILD)/flow/objects/asap7/aspp_head/$(ECO_VARIANT)/vars.sh
+ECO_EXTRACTION = $(BUILD)/signoff/$(ECO_VARIANT)_parasitics
+ECO_PARASITICS = $(ECO_EXTRACTION)/parasitics
+ECO_TIMING = $(ECO_EXTRACTION)/timing
+eco: $(LAYOUT_STAMPS)/eco
 
 # Sign-off extracts a copy of the final layout, since a run empties the folder that it writes
-ECO_INPUT = $(BUILD)/snapshots/eco_input
-$(ECO_TIMING)/func/FF/sta.tsv: $(STAMPS)/final
+ECO_INPUT = $(BUILD)/snapshots/$(ECO_VARIANT)_input
+$(ECO_TIMING)/func/FF/sta.tsv: $(LAYOUT_STAMPS)/final
 	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT)
 	cp $(addprefix $(RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(ECO_INPUT)/
-	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only slack -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_parasitics; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only slack -j $(SIGNOFF_CORES) --out $(ECO_EXTRACTION); \
 		for file in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv; do \
 			test -s $$file || { echo "ECO FAIL: sign-off wrote no $$file"; exit 1; }; done
 
-$(STAMPS)/eco: $(STAMPS)/final $(ECO_TIMING)/func/FF/sta.tsv FORCE
+$(LAYOUT_STAMPS)/eco: $(LAYOUT_STAMPS)/final $(ECO_TIMING)/func/FF/sta.tsv FORCE
 	$(call when_changed,$< $(PROJECT_ROOT)/flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv,\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 		cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(ECO_RESULTS)/ && \
-		$(ORFS) FLOW_VARIANT=eco vars > /dev/null && mkdir -p $(BUILD)/flow/logs/asap7/aspp_head/eco $(BUILD)/flow/reports/asap7/aspp_head/eco && \
+		$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) vars > /dev/null && \
+		mkdir -p $(BUILD)/flow/logs/asap7/aspp_head/$(ECO_VARIANT) $(BUILD)/flow/reports/asap7/aspp_head/$(ECO_VARIANT) && \
 		bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(ECO_VARS) && ECO_PARASITICS=$(ECO_PARASITICS) ECO_TIMING=$(ECO_TIMING) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl' \
-			> $(BUILD)/flow/logs/asap7/aspp_head/eco/7_eco.log 2>&1 && \
-		$(ORFS) FLOW_VARIANT=eco do-gds)
+			> $(BUILD)/flow/logs/asap7/aspp_head/$(ECO_VARIANT)/7_eco.log 2>&1 && \
+		$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) do-gds)
 
 # POWER SOURCES
-bumps: $(STAMPS)/floorplan
+bumps: $(LAYOUT_STAMPS)/floorplan
 	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(PROJECT_ROOT)/signoff/bumps.toml $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/bumps.tcl
 
 # CHECKS
@@ -173,17 +181,17 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-early: $(STAMPS)/place
+early: $(LAYOUT_STAMPS)/place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
-layout-check: $(STAMPS)/eco
-	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
+layout-check: $(LAYOUT_STAMPS)/eco
+	signoff run $(SIGNOFF_CONFIG) -D results=$(LAYOUT) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/layout
 
 model-test:
 	python3 -m pytest -q model
 
 # Own measurements on the final layout: Vt mix and grid track share
-metrics: $(STAMPS)/eco
+metrics: $(LAYOUT_STAMPS)/eco
 	DEF=$(LAYOUT)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SLVT_LIMIT_PCT=32 \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/vt_mix.tcl
 	DEF=$(LAYOUT)/6_final.def PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -194,8 +202,8 @@ metrics: $(STAMPS)/eco
 # SIGNOFF_ARGS=--release holds the run to the release bars
 SIGNOFF_ARGS =
 signoff: eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) -k reset-x check-floorplan metrics clock-report scan-shift equivalence views ir-maps; own=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(LAYOUT) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k reset-x check-floorplan metrics clock-report clock-power scan-shift equivalence views ir-maps; own=$$?; \
 	test $$status -eq 0 -a $$own -eq 0
 
 ci: function model-test reset-x place check-floorplan early final eco layout-check metrics scan-shift equivalence
@@ -248,7 +256,7 @@ equivalence:
 SCAN_SHIFT = $(BUILD)/scan_shift
 SCAN_NETLIST = $(LAYOUT)/6_final.v
 SCAN_CHAINS = clk:16,pclk:1
-SCAN_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_L.v ICGx2_ASAP7_75t_R.v ICGx2_ASAP7_75t_SL.v fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v)
+SCAN_MODELS = $(addprefix tb/models/,ICGx2_ASAP7_75t_L.v ICGx2_ASAP7_75t_R.v ICGx2_ASAP7_75t_SL.v clock_gate_sizes.v fakeram_256x128.v fakeram7_256x256.v fakeram7_64x256.v)
 
 .PHONY: scan-shift
 scan-shift:
