@@ -150,6 +150,13 @@ clock-power:
 	DATABASE=$(CLOCK_POWER_DATABASE) POWER_TABLE=$(CLOCK_POWER_TABLE) REPORT=$(CLOCK_POWER_REPORT) \
 		$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_power.tcl
 
+# HOLD DELAY CELLS
+# Hold repair's delay cells and the ECO's, counted by the endpoint that they delay
+HOLD_CELLS_DATABASE = $(LAYOUT)/6_final.odb
+.PHONY: hold-cells
+hold-cells:
+	DATABASE=$(HOLD_CELLS_DATABASE) $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/hold_cells.tcl
+
 # PICTURES
 # The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement
 PICTURE_DEF = $(LAYOUT)/6_final.def
