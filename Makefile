@@ -29,6 +29,7 @@ FLOORPLAN_INPUTS = $(CONFIG) $(PROJECT_ROOT)/tools/tools.mk $(SDC) \
 	$(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl port_cells.tcl place_repair.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_setup.tcl cts_repair.tcl cts_finish.tcl clock_top.tcl clock_regions.tcl)
+ROUTE_INPUTS = $(if $(filter band,$(CLOCK_TREE)),$(PROJECT_ROOT)/flow/sram_clocks.tcl)
 
 # Runs the recipe only when the content of the inputs differs from that of the last run
 define when_changed
@@ -65,7 +66,7 @@ $(LAYOUT_STAMPS)/cts: $(LAYOUT_STAMPS)/place FORCE
 	$(call when_changed,$< $(CTS_INPUTS),$(ORFS) do-cts)
 
 $(LAYOUT_STAMPS)/route: $(LAYOUT_STAMPS)/cts FORCE
-	$(call when_changed,$<,$(ORFS) do-route)
+	$(call when_changed,$< $(ROUTE_INPUTS),$(ORFS) do-route)
 
 $(LAYOUT_STAMPS)/final: $(LAYOUT_STAMPS)/route FORCE
 	$(call when_changed,$<,$(ORFS) do-finish do-gds)

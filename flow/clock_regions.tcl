@@ -96,7 +96,7 @@ foreach net $array_nets {
                 set pins [lmap iterm [loads $net] { get_pins "[[$iterm getInst] getName]/CLK" }]
                 set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
                                 -location [list [expr {$x / $::unit}] [expr {$y / $::unit}]] \
-                                -buffer_name clock_array_leaf -net_name clock_array_leaf]
+                                -buffer_name clock_array_leaf -net_name clock_array_leaf_net]
                 lappend leaves [$block findInst [get_full_name $buffer]]
             } else {
                 lappend leaves [$driver getInst]
@@ -218,6 +218,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         set name [$inst getName]
         set pins [dict get $samples $name]
         set variants [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_variants : $buffer_variants}]
+        # The gated classes' drivers skip the weakest size, whose delay moves most between the corners
+        if {![regexp {^clock_region_} $name]} {
+            set variants [lrange $variants 1 end]
+        }
         set aim [expr {[regexp {^clock_region_} $name] ? $target : $target + $gated_lag}]
         set error [set_best $inst $variants $aim $pins]
         set chain 0
@@ -230,7 +234,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_variants 0]] clock_balance_$delays]
             $delay setLocation $x $y
             $delay setPlacementStatus PLACED
-            set delay_net [odb::dbNet_create $block clock_balance_$delays]
+            set delay_net [odb::dbNet_create $block clock_balance_${delays}_net]
             $delay_net setSigType CLOCK
             set kept [$feed isDoNotTouch]
             $feed setDoNotTouch 0
@@ -263,68 +267,6 @@ set capture_target [expr {[mean_arrival $all_pins] - $capture_offset}]
 set error [set_best $capture $buffer_variants $capture_target $capture_pins]
 puts [format "Capture registers: %+.1f ps from %.0f ps ahead of the mean" $error $capture_offset]
 $capture setDoNotTouch 1
-
-# SRAM TAPS
-# Each SRAM's tap is sized, and gets delay stages between it and the gate, until the SRAM is clocked
-# the wanted offset ahead of the registers that feed it
-set sram_offset 60.0
-set sram_tolerance 6.0
-proc feeding_mean {sram} {
-    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && name != clk"]
-    set times {}
-    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
-        if {[get_full_name $cell] eq "" || [string match fakeram* [get_property $cell ref_name]]} continue
-        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-            lappend times [get_property $pin arrival_max_rise]
-        }
-    }
-    if {![llength $times]} {
-        error "No registers feed [$sram getName]."
-    }
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-set stages 0
-foreach sram [$block getInsts] {
-    if {![[$sram getMaster] isBlock]} continue
-    set sram_pin [get_pins "[$sram getName]/clk"]
-    set gate [[lindex [lmap iterm [[[$sram findITerm clk] getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-    set tap [[lindex [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
-    $tap setDoNotTouch 0
-    set target [expr {[feeding_mean $sram] - $sram_offset}]
-    set error [set_best $tap $buffer_variants $target [list $sram_pin]]
-    set error [set_best $gate $gate_variants $target [list $sram_pin]]
-    set chain 0
-    while {$error < -$sram_tolerance && $chain < 3} {
-        incr chain
-        set pin [$gate findITerm CLK]
-        set feed [$pin getNet]
-        lassign [$gate getLocation] x y
-        set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_variants 0]] clock_sram_stage_$stages]
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        set stage_net [odb::dbNet_create $block clock_sram_stage_$stages]
-        $stage_net setSigType CLOCK
-        set kept [$feed isDoNotTouch]
-        $feed setDoNotTouch 0
-        $pin disconnect
-        $pin connect $stage_net
-        [$delay findITerm A] connect $feed
-        [$delay findITerm Y] connect $stage_net
-        $feed setDoNotTouch $kept
-        incr stages
-        set error [set_best $delay $delay_variants $target [list $sram_pin]]
-        set error [set_best $tap $buffer_variants $target [list $sram_pin]]
-    }
-    $tap setDoNotTouch 1
-    puts [format "SRAM clock %s: %s, %s, %d stages, %+.1f ps from %.0f ps ahead" [$sram getName] \
-              [[$tap getMaster] getName] [[$gate getMaster] getName] $chain $error $sram_offset]
-}
-puts "SRAM taps: $stages delay stages"
-foreach inst [$block getInsts] {
-    if {[string match clock_sram_stage_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
 
 # The balanced tree is kept from timing repair, which would otherwise size its cells for area
 set kept 0

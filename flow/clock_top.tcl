@@ -13,8 +13,10 @@ proc master {name} {
     return $found
 }
 
+# A net is named after the cell that drives it, with a suffix, since a netlist may not give a cell and
+# a net one name
 proc new_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -29,31 +31,6 @@ proc new_cell {cell name x y} {
 proc location {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
-}
-
-# Splits items {name x y} at the median of the wider side of their box, depth times
-proc bisect {items depth} {
-    if {$depth == 0} {
-        return [list $items]
-    }
-    set xs [lmap item $items { lindex $item 1 }]
-    set ys [lmap item $items { lindex $item 2 }]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set index [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -real -index $index $items]
-    set half [expr {[llength $sorted] / 2}]
-    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
-        [bisect [lrange $sorted $half end] [expr {$depth - 1}]]
-}
-
-# Splits items into groups of at most size, by halves
-proc clusters {items size} {
-    set depth 0
-    while {[llength $items] > $size * (1 << $depth)} {
-        incr depth
-    }
-    bisect $items $depth
 }
 
 proc centre {items} {
@@ -169,6 +146,7 @@ set ::top_nets {}
 set trunk_cell BUFx24_ASAP7_75t_SL
 set ::top_cell BUFx24_ASAP7_75t_SL
 set ::region_cell BUFx16f_ASAP7_75t_SL
+set ::branch_cell BUFx12f_ASAP7_75t_SL
 set pin_box [$clock_pin getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $::unit}]
 set trunk_x $pin_x
@@ -246,11 +224,11 @@ puts "Clock top: [llength $::top_nets] nets, [llength $::region_drivers] region 
 # on branches of their own from the root drivers, which stand beside the level-2 nodes
 set gated_branches {}
 foreach net $::top_nets {
-    if {![regexp {^clock_top_2_(\d+)$} [$net getName] -> index]} continue
+    if {![regexp {^clock_top_2_(\d+)_net$} [$net getName] -> index]} continue
     set node [$block findInst clock_top_2_$index]
     lassign [location $node] x y
     set root_net [[[$block findInst clock_top_1_[expr {$index / 2}]] findITerm A] getNet]
-    set branch [new_cell $::top_cell clock_gated_branch_$index $x [expr {$y - 2.0}]]
+    set branch [new_cell $::branch_cell clock_gated_branch_$index $x [expr {$y - 2.0}]]
     [$branch findITerm A] connect $root_net
     set branch_net [new_net clock_gated_branch_$index]
     [$branch findITerm Y] connect $branch_net
@@ -390,17 +368,17 @@ lappend clock_nets [$capture_net getName]
 puts "Capture registers: [llength $capture_items] on [$capture_driver getName], driven from [$nearest getName]"
 
 # SRAM TAPS
-# Every SRAM gate has a tap of its own on one of four SRAM branches, two beside each level-1 node, one
-# level above the region drivers, so that the SRAM is clocked about a stage ahead of the registers that
-# feed it. The taps stand beside their branch and drive the long way to the gate, which moves next to
-# its SRAM's clock pin and is sized up for the pin's 25 fF.
+# Every SRAM gate has a tap of its own on the nearest of four SRAM branches, one beside each level-2
+# node but fed a level higher, from the root drivers, so that the SRAM is clocked about a stage ahead
+# of the registers that feed it. The taps stand beside their branch and drive the long way to the gate,
+# which moves next to its SRAM's clock pin and is sized up for the pin's 25 fF.
 set sram_cell BUFx12f_ASAP7_75t_SL
 set level_one {}
 foreach index {0 1 2 3} {
-    set node [$block findInst clock_top_1_[expr {$index / 2}]]
+    set node [$block findInst clock_top_2_$index]
     lassign [location $node] x y
-    set branch [new_cell $::top_cell clock_sram_branch_$index $x [expr {$y + 2.0 + 2.0 * ($index % 2)}]]
-    [$branch findITerm A] connect [[$node findITerm A] getNet]
+    set branch [new_cell $::branch_cell clock_sram_branch_$index $x [expr {$y + 2.0}]]
+    [$branch findITerm A] connect [[[$block findInst clock_top_1_[expr {$index / 2}]] findITerm A] getNet]
     set branch_net [new_net clock_sram_branch_$index]
     [$branch findITerm Y] connect $branch_net
     lappend ::top_nets $branch_net
@@ -420,10 +398,7 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
 
     set best ""
     set best_distance inf
-    # One branch of each pair takes the south row, the other the north row
     foreach net $level_one {
-        regexp {_(\d+)$} [$net getName] -> branch_index
-        if {$branch_index % 2 != ($pin_y > 100.0)} continue
         set node [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
         lassign [location $node] x y
         set distance [expr {abs($x - $pin_x)}]

@@ -1,0 +1,116 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+
+# SRAM CLOCKS
+# Each SRAM's tap and gate are sized, and delay stages go between them, until the SRAM is clocked the
+# wanted offset ahead of the registers that feed it. This runs in a session of its own after the tree
+# step, whose estimates match sign-off's extraction: within the tree step's session, the estimates of
+# the SRAM paths read about 20 ps faster against the registers than sign-off then found (band tree
+# runs). Arrivals are the late ones at the slow corner, so the offset is 1.05 times the nominal 40 ps.
+set sram_offset 42.0
+set sram_tolerance 5.0
+set tap_variants {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+    lappend tap_variants ${size}_ASAP7_75t_SL
+}
+set gate_variants {}
+foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
+    lappend gate_variants ${size}_ASAP7_75t_SL
+}
+set delay_variants {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
+proc mean_arrival {pins} {
+    estimate_parasitics -placement
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc set_best {inst variants target pins} {
+    set best [[$inst getMaster] getName]
+    set best_error [expr {abs([mean_arrival $pins] - $target)}]
+    foreach name $variants {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+        set error [expr {abs([mean_arrival $pins] - $target)}]
+        if {$error < $best_error} {
+            set best $name
+            set best_error $error
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    expr {[mean_arrival $pins] - $target}
+}
+
+proc feeding_mean {sram} {
+    set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && name != clk"]
+    set times {}
+    foreach cell [get_fanin -to $inputs -startpoints_only -only_cells] {
+        if {[get_full_name $cell] eq "" || [string match fakeram* [get_property $cell ref_name]]} continue
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+            lappend times [get_property $pin arrival_max_rise]
+        }
+    }
+    if {![llength $times]} {
+        error "No registers feed [$sram getName]."
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Targets are taken for every SRAM first, on the tree as it stands
+estimate_parasitics -placement
+set targets [dict create]
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] isBlock]} {
+        dict set targets [$sram getName] [expr {[feeding_mean $sram] - $sram_offset}]
+    }
+}
+
+set stages 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set sram_pin [get_pins "[$sram getName]/clk"]
+    set gate [[lindex [lmap iterm [[[$sram findITerm clk] getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set tap [[lindex [lmap iterm [[[$gate findITerm CLK] getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    $tap setDoNotTouch 0
+    $gate setDoNotTouch 0
+    set target [dict get $targets [$sram getName]]
+    set error [set_best $tap $tap_variants $target [list $sram_pin]]
+    set error [set_best $gate $gate_variants $target [list $sram_pin]]
+
+    set chain 0
+    while {$error < -$sram_tolerance && $chain < 3} {
+        incr chain
+        set pin [$gate findITerm CLK]
+        set feed [$pin getNet]
+        lassign [$gate getLocation] x y
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_variants 0]] clock_sram_stage_$stages]
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        set stage_net [odb::dbNet_create $block clock_sram_stage_${stages}_net]
+        $stage_net setSigType CLOCK
+        set kept [$feed isDoNotTouch]
+        $feed setDoNotTouch 0
+        $pin disconnect
+        $pin connect $stage_net
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $stage_net
+        $feed setDoNotTouch $kept
+        incr stages
+        set error [set_best $delay $delay_variants $target [list $sram_pin]]
+        set error [set_best $tap $tap_variants $target [list $sram_pin]]
+    }
+    $tap setDoNotTouch 1
+    $gate setDoNotTouch 1
+    puts [format "SRAM clock %s: %s, %s, %d stages, %+.1f ps from %.0f ps ahead" [$sram getName] \
+              [[$tap getMaster] getName] [[$gate getMaster] getName] $chain $error $sram_offset]
+}
+puts "SRAM taps: $stages delay stages"
+foreach inst [$block getInsts] {
+    if {[string match clock_sram_stage_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+
+detailed_placement
+estimate_parasitics -placement
