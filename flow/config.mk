@@ -49,7 +49,7 @@ export CLOCK_TREE ?= stock
 ifeq ($(CLOCK_TREE),band)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_top.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_regions.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/sram_clocks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/clock_trim.tcl
 else
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl

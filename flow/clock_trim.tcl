@@ -1,6 +1,9 @@
 set block [ord::get_db_block]
+set ::unit [expr {double([$block getDbUnitsPerMicron])}]
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
+
+source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 
 # SRAM CLOCKS
 # Each SRAM's tap and gate are sized, and delay stages go between them, until the SRAM is clocked the
@@ -19,27 +22,8 @@ foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
     lappend gate_variants ${size}_ASAP7_75t_SL
 }
 set delay_variants {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-
-proc mean_arrival {pins} {
-    estimate_parasitics -placement
-    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
-    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-proc set_best {inst variants target pins} {
-    set best [[$inst getMaster] getName]
-    set best_error [expr {abs([mean_arrival $pins] - $target)}]
-    foreach name $variants {
-        $inst swapMaster [[ord::get_db] findMaster $name]
-        set error [expr {abs([mean_arrival $pins] - $target)}]
-        if {$error < $best_error} {
-            set best $name
-            set best_error $error
-        }
-    }
-    $inst swapMaster [[ord::get_db] findMaster $best]
-    expr {[mean_arrival $pins] - $target}
-}
+set lift_threshold 8.0
+set lifted_variants {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 proc feeding_mean {sram} {
     set inputs [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input && name != clk"]
@@ -56,6 +40,8 @@ proc feeding_mean {sram} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+set stages 0
+set lifts 0
 # Targets are taken for every SRAM first, on the tree as it stands
 estimate_parasitics -placement
 set targets [dict create]
@@ -65,7 +51,6 @@ foreach sram [$block getInsts] {
     }
 }
 
-set stages 0
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     set sram_pin [get_pins "[$sram getName]/clk"]
@@ -76,6 +61,27 @@ foreach sram [$block getInsts] {
     set target [dict get $targets [$sram getName]]
     set error [set_best $tap $tap_variants $target [list $sram_pin]]
     set error [set_best $gate $gate_variants $target [list $sram_pin]]
+
+    # An SRAM that stays well late takes its tap one level up, onto the root driver that feeds its
+    # branch, as a small cell that loads the root little, and is then trimmed back by stages
+    set lifted 0
+    if {$error > $lift_threshold} {
+        set tap_input [$tap findITerm A]
+        set branch [[lindex [lmap iterm [[$tap_input getNet] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+        set feed [[$branch findITerm A] getNet]
+        set branch_net [$tap_input getNet]
+        set kept [$feed isDoNotTouch]
+        $feed setDoNotTouch 0
+        $branch_net setDoNotTouch 0
+        $tap_input disconnect
+        $tap_input connect $feed
+        $feed setDoNotTouch $kept
+        $branch_net setDoNotTouch $kept
+        set lifted 1
+        incr lifts
+        set error [set_best $tap $lifted_variants $target [list $sram_pin]]
+        set error [set_best $gate $gate_variants $target [list $sram_pin]]
+    }
 
     set chain 0
     while {$error < -$sram_tolerance && $chain < 3} {
@@ -101,16 +107,16 @@ foreach sram [$block getInsts] {
     }
     $tap setDoNotTouch 1
     $gate setDoNotTouch 1
-    puts [format "SRAM clock %s: %s, %s, %d stages, %+.1f ps from %.0f ps ahead" [$sram getName] \
-              [[$tap getMaster] getName] [[$gate getMaster] getName] $chain $error $sram_offset]
+    puts [format "SRAM clock %s: %s%s, %s, %d stages, %+.1f ps from %.0f ps ahead" [$sram getName] \
+              [[$tap getMaster] getName] [expr {$lifted ? " a level up" : ""}] [[$gate getMaster] getName] \
+              $chain $error $sram_offset]
 }
-puts "SRAM taps: $stages delay stages"
+puts "SRAM taps: $lifts a level up, $stages delay stages"
 foreach inst [$block getInsts] {
     if {[string match clock_sram_stage_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }
-
 
 detailed_placement
 estimate_parasitics -placement
