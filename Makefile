@@ -166,6 +166,15 @@ picture:
 	DEF=$(PICTURE_DEF) PNG=$(BUILD)/layout.png RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
 
+# Clock tree of clk, drawn from the layout's clock nets
+.PHONY: clock-picture
+CLOCK_PICTURE_DATABASE ?= $(LAYOUT)/6_final.odb
+CLOCK_PICTURE_TABLE = $(BUILD)/clock_tree.tsv
+clock-picture:
+	@mkdir -p $(BUILD)
+	DATABASE=$(CLOCK_PICTURE_DATABASE) OUTPUT=$(CLOCK_PICTURE_TABLE) $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl
+	python3 $(PROJECT_ROOT)/scripts/clock_tree_picture.py $(CLOCK_PICTURE_TABLE) $(BUILD)/clock_tree.png
+
 FORCE:
 
 # RESET CHECK
