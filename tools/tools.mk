@@ -53,6 +53,26 @@ equivalence_job = { \
 	echo "log_file: equivalence.log"; \
 	} > $(1)
 
+# The placed netlist against the final one, register by register. Copies of a clock gate that the
+# clock tree makes are taken to power up alike with it.
+layout_equivalence_job = { \
+	echo "input_paths:"; \
+	echo "  - ['$(2)', '$(4)']"; \
+	echo "  - ['$(3)', '$(4)']"; \
+	echo "verilog_design1_top: $(5)"; \
+	echo "verilog_design2_top: $(5)"; \
+	echo "liberty_files: $(call yaml_list,$(6))"; \
+	echo "registers: paired"; \
+	echo "cloned_gates: allow"; \
+	echo "clock: $(call yaml_list,$(7))"; \
+	echo "control_rule: off"; \
+	echo "constants: {$(8)}"; \
+	echo "threads: $(CHECK_THREADS)"; \
+	echo "budget_wall_s: $(9)"; \
+	echo "report_json: report.json"; \
+	echo "log_file: equivalence.log"; \
+	} > $(1)
+
 # Synthesis again, with its inner stages kept as hints that guide the check's search and are
 # not believed. Without them the check found no relation between the registers in 20 minutes.
 synthesis_stages = sed 's/^synthesize .*/& -stages $$report_dir\/stages/' $(SYNTHESIS_SCRIPT) > $(2)/synth.tcl && \
