@@ -226,8 +226,9 @@ signoff: eco
 ci: function model-test reset-x place check-floorplan early final eco layout-check metrics scan-shift equivalence
 
 # EQUIVALENCE
-# The last netlist of the flow, the final one or else the placed one with its scan chains,
-# against the RTL with scan held off. The check reads its inputs one folder below its own.
+# Two steps: the placed netlist, with its scan chains, against the RTL with scan held off; then the
+# final netlist against the placed one, register by register, which the clock tree's copies of a clock
+# gate do not upset. Each check reads its inputs one folder below its own.
 CHECK_THREADS = 4
 EQUIVALENCE = $(BUILD)/equivalence
 EQUIVALENCE_BUDGET_S = 1800
@@ -246,26 +247,30 @@ RESET_CYCLES = 8
 .PHONY: equivalence
 equivalence:
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
-	@rm -rf $(EQUIVALENCE)/inputs && mkdir -p $(EQUIVALENCE)/inputs
-	@if [ -f $(LAYOUT)/6_final.v ] && [ $(LAYOUT)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
-		echo "Netlist: the ECO's 6_final.v"; cp $(LAYOUT)/6_final.v $(EQUIVALENCE)/layout.v; \
-	elif [ -f $(RESULTS)/3_place.odb ]; then \
-		echo "Netlist: 3_place.odb"; cp $(RESULTS)/3_place.odb $(EQUIVALENCE)/layout.odb && \
-		DATABASE=$(EQUIVALENCE)/layout.odb NETLIST=$(EQUIVALENCE)/layout.v \
-			$(LAYOUT_TOOL) -exit -no_init $(PROJECT_ROOT)/scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1; \
-	else \
-		echo "No final or placed layout in $(RESULTS)"; exit 1; \
-	fi
-	@mkdir -p $(EQUIVALENCE)/inputs/synthesis
+	@test -f $(RESULTS)/3_place.odb || { echo "No placed layout in $(RESULTS)"; exit 1; }
+	@rm -rf $(EQUIVALENCE)/inputs $(EQUIVALENCE)/layout && mkdir -p $(EQUIVALENCE)/inputs/synthesis
+	cp $(RESULTS)/3_place.odb $(EQUIVALENCE)/placed.odb && \
+		DATABASE=$(EQUIVALENCE)/placed.odb NETLIST=$(EQUIVALENCE)/placed.v \
+		$(LAYOUT_TOOL) -exit -no_init $(PROJECT_ROOT)/scripts/write_netlist.tcl > $(EQUIVALENCE)/netlist.log 2>&1
 	( $(call synthesis_stages,$(RTL_PATHS),$$(realpath $(EQUIVALENCE)/inputs/synthesis)) ) \
 		> $(EQUIVALENCE)/synthesis.log 2>&1 || { tail -20 $(EQUIVALENCE)/synthesis.log; false; }
 	@cmp -s $(RESULTS)/1_2_yosys.v $(EQUIVALENCE)/inputs/synthesis/netlist.v || \
 		echo "Note: the layout's synthesized netlist differs from a synthesis of the RTL as it stands"
-	python3 scripts/remove_outputs.py $(EQUIVALENCE)/layout.v $(EQUIVALENCE)/inputs/netlist.v scan_out
+	python3 scripts/remove_outputs.py $(EQUIVALENCE)/placed.v $(EQUIVALENCE)/inputs/netlist.v scan_out
 	$(call write_reference,aspp_head,$(RTL_CELL_LIBS) $(SRAM_LIBS),scan_out,$(EQUIVALENCE)/inputs/reference.v,$(RTL_PATHS)) \
 		> $(EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE)/reference.log; false; }
 	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,inputs/reference.v,inputs/netlist.v,aspp_head,$(CELL_LIBS) $(SRAM_LIBS),clk pclk,$(SCAN_HOLD),$(RESETS_HELD),$(EQUIVALENCE_BUDGET_S),inputs/synthesis/stages)
 	$(call check_equivalence,$$(realpath $(EQUIVALENCE)),job.yaml)
+	@if [ -f $(LAYOUT)/6_final.v ] && [ $(LAYOUT)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
+		echo "Final netlist: $(LAYOUT)/6_final.v against the placed one"; \
+	else \
+		echo "EQUIVALENCE: no final netlist newer than the placement in $(LAYOUT), so the placed netlist alone was checked"; exit 0; \
+	fi; \
+	mkdir -p $(EQUIVALENCE)/layout/inputs && cp $(EQUIVALENCE)/inputs/netlist.v $(EQUIVALENCE)/layout/inputs/placed.v && \
+	cp $(EQUIVALENCE)/inputs/reference.v.boxes $(EQUIVALENCE)/layout/inputs/ && \
+	python3 scripts/remove_outputs.py $(LAYOUT)/6_final.v $(EQUIVALENCE)/layout/inputs/final.v scan_out && \
+	$(call layout_equivalence_job,$(EQUIVALENCE)/layout/job.yaml,inputs/placed.v,inputs/final.v,inputs/reference.v.boxes,aspp_head,$(CELL_LIBS) $(SRAM_LIBS),clk pclk,$(SCAN_HOLD),$(EQUIVALENCE_BUDGET_S)) && \
+	$(call check_equivalence,$$(realpath $(EQUIVALENCE)/layout),job.yaml)
 
 # SCAN SHIFT
 # Shifts a pattern through every chain of the final netlist in scan mode and checks it at the
