@@ -7,6 +7,8 @@ Two dots mean the stage was not reached or the figure was not read. The flow's h
 include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
 sign-off command's own figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14
 after its ECO, and the release row is the whole sign-off run with the release bars from a clean checkout.
+Runs B1 to B3 build the band clock tree (``CLOCK_TREE=band``) on the same placement; B3 is a whole sign-off run
+in the project's checkout.
 
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
@@ -36,4 +38,7 @@ Run  Record                                Stage reached   WNS (ps)  TNS (ns)  H
 16s  `008_sram_offsets_and_capture.rst`    GDS             +3.5      0         -5.2      ..        ..     ..        95,001
 14e  `009_eco.rst`                         sign-off        +0.4      0         +4.8      ..        0      98,520    94,999
 14e  `010_release.rst`                     release         +0.4      0         +4.8      ..        0      98,520    94,999
+B1   `011_band_tree.rst`                   sign-off        +11.4     0         -0.4      ..        ..     ..        94,999
+B2   `011_band_tree.rst`                   sign-off        +9.5      0         +7.5      ..        0      ..        94,999
+B3   `011_band_tree.rst`                   sign-off        +9.1      0         +12.1     ..        0      97,365    94,999
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
