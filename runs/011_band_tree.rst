@@ -75,8 +75,9 @@ Findings on the way
   and the gated classes about 3 ps later, than a fresh session and sign-off's extraction do. A fresh session
   agreed with sign-off to within about 3 ps. The SRAM trim therefore runs in the next step's session.
 - A netlist may not give a cell and a net the same name: sign-off's netlist reader stopped on ``clock_array_10``
-  (run 23 of the band tree). Nets now take a suffix.
-- Timing repair sized the balanced tree's cells for area and moved arrivals; the tree is now kept from it.
+  (B1). Nets now take a suffix.
+- The balanced tree is kept from timing repair (dont_touch), so that repair cannot size its cells after the
+  balance. A check within the tree step showed the arrivals unchanged through repair.
 
 Band runs
 ---------
