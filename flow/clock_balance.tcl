@@ -9,8 +9,9 @@ source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 set tolerance 3.0
 
 # In the tree step's own session the gated classes read about 3 ps later against the free registers
-# than sign-off finds (band tree runs), so they aim that much later
-set gated_lag 3.0
+# than sign-off finds (band tree runs), so they aim that much later, and 3 ps more, since the array's
+# gated registers were the earliest at both corners and set the skew (runs B4 and B5)
+set gated_lag 6.0
 set capture_offset 20.0
 set late_allowance 12.0
 set buffer_variants {}

@@ -370,9 +370,14 @@ puts "Capture registers: [llength $capture_items] on [$capture_driver getName], 
 # SRAM TAPS
 # Every SRAM gate has a tap of its own on the nearest of four SRAM branches, one beside each level-2
 # node but fed a level higher, from the root drivers, so that the SRAM is clocked about a stage ahead
-# of the registers that feed it. The taps stand beside their branch and drive the long way to the gate,
-# which moves next to its SRAM's clock pin and is sized up for the pin's 25 fF.
+# of the registers that feed it. The taps drive the long way to the gate, which moves next to its
+# SRAM's clock pin and is sized up for the pin's 25 fF. A branch's taps stand in two rows across it,
+# those of the north SRAMs above and those of the south SRAMs below, in the order of their pins, 10 um
+# apart and 8 um off the node: taps beside their branch stood seven together in run B3, and their
+# current made the worst VSS drop (2.52%).
 set sram_cell BUFx12f_ASAP7_75t_SL
+set tap_pitch 10.0
+set tap_row 8.0
 set level_one {}
 foreach index {0 1 2 3} {
     set node [$block findInst clock_top_2_$index]
@@ -385,7 +390,7 @@ foreach index {0 1 2 3} {
     lappend level_one $branch_net
     lappend gated_branches $branch
 }
-set taps {}
+set rows [dict create]
 foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $sram_gates] {
     set sram_pin [lindex [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     lassign [$sram_pin getAvgXY] found pin_x pin_y
@@ -393,7 +398,6 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
     set pin_y [expr {$pin_y / $::unit}]
     set inward [expr {$pin_y < 100.0 ? 1.0 : -1.0}]
     $gate setLocation [expr {round($pin_x * $::unit)}] [expr {round(($pin_y + 3.0 * $inward) * $::unit)}]
-    set index [llength $taps]
     $gate swapMaster [master ICGx5_ASAP7_75t_SL]
 
     set best ""
@@ -404,18 +408,29 @@ foreach gate [lsort -command {apply {{a b} { string compare [$a getName] [$b get
         set distance [expr {abs($x - $pin_x)}]
         if {$distance < $best_distance} {
             set best $net
-            set best_point [list $x $y]
             set best_distance $distance
         }
     }
-    lassign $best_point x y
-    set tap [new_cell $sram_cell clock_sram_tap_$index $x [expr {$y + 2.0}]]
-    lappend taps $tap
-    [$tap findITerm A] connect $best
-    set tap_net [new_net clock_sram_tap_$index]
-    [$tap findITerm Y] connect $tap_net
-    [$gate findITerm CLK] connect $tap_net
-    lappend ::top_nets $tap_net
+    dict lappend rows [list $best $inward] [list $pin_x $gate]
+}
+set taps {}
+dict for {row members} $rows {
+    lassign $row net inward
+    set node [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getInst]
+    lassign [location $node] x y
+    set members [lsort -real -index 0 $members]
+    set first [expr {$x - $tap_pitch * ([llength $members] - 1) / 2.0}]
+    foreach member $members position [lsearch -all $members *] {
+        set gate [lindex $member 1]
+        set index [llength $taps]
+        set tap [new_cell $sram_cell clock_sram_tap_$index [expr {$first + $tap_pitch * $position}] [expr {$y - $tap_row * $inward}]]
+        lappend taps $tap
+        [$tap findITerm A] connect $net
+        set tap_net [new_net clock_sram_tap_$index]
+        [$tap findITerm Y] connect $tap_net
+        [$gate findITerm CLK] connect $tap_net
+        lappend ::top_nets $tap_net
+    }
 }
 foreach net $level_one {
     puts "SRAM taps: [llength [lmap iterm [$net getITerms] { expr {[string match clock_sram_tap_* [[$iterm getInst] getName]] ? 1 : [continue]} }]] on [$net getName]"

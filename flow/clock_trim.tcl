@@ -22,7 +22,9 @@ foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
     lappend gate_variants ${size}_ASAP7_75t_SL
 }
 set delay_variants {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
-set lift_threshold 8.0
+# Sign-off read a few SRAMs up to 9 ps later than this session did (runs B5 and B6), so a tap that
+# stays over 5 ps late goes a level up
+set lift_threshold 5.0
 set lifted_variants {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 proc feeding_mean {sram} {
@@ -63,7 +65,8 @@ foreach sram [$block getInsts] {
     set error [set_best $gate $gate_variants $target [list $sram_pin]]
 
     # An SRAM that stays well late takes its tap one level up, onto the root driver that feeds its
-    # branch, as a small cell that loads the root little, and is then trimmed back by stages
+    # branch, as a small cell that loads the root little, and is then trimmed back by stages. The tap
+    # moves next to the branch, where the root's wire already runs.
     set lifted 0
     if {$error > $lift_threshold} {
         set tap_input [$tap findITerm A]
@@ -75,6 +78,7 @@ foreach sram [$block getInsts] {
         $branch_net setDoNotTouch 0
         $tap_input disconnect
         $tap_input connect $feed
+        $tap setLocation {*}[$branch getLocation]
         $feed setDoNotTouch $kept
         $branch_net setDoNotTouch $kept
         set lifted 1
