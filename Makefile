@@ -15,8 +15,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(P
 RTL_PATHS = $(abspath $(RTL_FILES))
 
 # LAYOUT FLOW
-# CLOCK_TREE=band builds the band tree in flow variants of its own, beside the stock tree's
-CLOCK_TREE = stock
+# The band tree is release 1.1's; CLOCK_TREE=stock builds release 1.0's tree in flow variants of its own
+CLOCK_TREE = band
 FLOW_VARIANT = $(if $(filter band,$(CLOCK_TREE)),band,base)
 ECO_VARIANT = $(if $(filter band,$(CLOCK_TREE)),band_eco,eco)
 LAYOUT_STAMPS = $(if $(filter band,$(CLOCK_TREE)),$(STAMPS)/band,$(STAMPS))
