@@ -151,6 +151,13 @@ clock-power:
 	DATABASE=$(CLOCK_POWER_DATABASE) POWER_TABLE=$(CLOCK_POWER_TABLE) REPORT=$(CLOCK_POWER_REPORT) \
 		$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_power.tcl
 
+# PORT SLACK
+# Worst setup at SS and hold at FF of each port group, in both modes, from a sign-off run's timing
+PORT_SLACK_RUN = $(BUILD)/signoff/aspp_head
+.PHONY: port-slack
+port-slack:
+	python3 $(PROJECT_ROOT)/scripts/port_slack.py $(PORT_SLACK_RUN)
+
 # HOLD DELAY CELLS
 # Hold repair's delay cells and the ECO's, counted by the endpoint that they delay
 HOLD_CELLS_DATABASE = $(LAYOUT)/6_final.odb
