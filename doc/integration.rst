@@ -4,13 +4,18 @@ Integration notes for the ASPP head
 The ASPP head is one flat hard block in ASAP7. It takes an encoder map on a 256-bit AXI4-Stream from the west,
 returns the upsampled result on a 128-bit AXI4-Stream to the east, and is programmed over APB4 from the south. It
 runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100 MHz clock. The die is
-366.768 x 262.71 um and holds 28 SRAMs and 98,521 standard cells, not counting taps, fill and decaps. Power comes
+366.768 x 262.71 um and holds 28 SRAMs and 97,366 standard cells, not counting taps, fill and decaps. Power comes
 from package bumps over the block, which land on its own M9 straps.
 
-The layout handed off is run 14 after its ECO ("run 14's ECO", run record "Run 14 ECO: hold on the stream inputs,
-on sign-off's own timing"), and the figures here come from it unless a section says otherwise. The release run,
-``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, gave SIGNOFF PASS on it (see "Open items" for what
-stays open).
+The layout handed off is release 1.1: the band clock tree of run B7, rebuilt by the release run from a clean
+checkout of commit 7b78024 (run record "Release 1.1: the band clock tree, from B4 to the release run"). Its ECO
+changed nothing. The figures here come from that release run unless a section says otherwise. The release run,
+``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS on it (see "Open items" for what stays open). Release
+1.1 changed the clock tree alone: the RTL, outline, pins, power grid, scan chains and port budgets are release
+1.0's.
+
+A top built for release 1.0 must re-balance its clock tree: the block's ``clk`` registers are now clocked
+80.5 ps earlier at SS and 33.8 ps earlier at FF (section "Clocks"), and the timing models carry the new delays.
 
 Pins
 ----
@@ -18,7 +23,7 @@ Pins
 Every signal pin is a 0.024 x 0.084 um rectangle on the die edge, on the layer's track grid. The input stream is
 on the west edge and the output stream on the east edge, both within the middle logic band between the two SRAM
 rows. APB, clocks, resets and test pins are on the south edge. Positions are along the edge from the die's lower
-left corner, as placed in run 14's ECO. Bits of a bus are placed in order, with bit 0 lowest.
+left corner, as placed in the release layout. Bits of a bus are placed in order, with bit 0 lowest.
 
 ================================================  =====  =====  =====  ==========================================
 Port                                              Dir    Side   Layer  Position along the edge (um)
@@ -47,7 +52,8 @@ Port                                              Dir    Side   Layer  Position 
 
 The placement is written in ``flow/pins.tcl``, which finds the middle band from the core and the 84 um SRAM rows,
 so the positions above move only with the outline. The script has not changed since run 4. We read all 524 pins
-of the DEF of run 14's ECO, and each has the layer, size and position in the table. Ports, protocols and registers
+of the DEF of release 1.0 (run 14's ECO), and each has the layer, size and position in the table. The PINS
+section of release 1.1's DEF is the same, line for line. Ports, protocols and registers
 are specified in the interface page (*Interface of the ASPP head*, section "Ports").
 
 Clocks
@@ -57,35 +63,35 @@ Clocks
 synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
 
 The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
-run 14's ECO. The report reads sign-off's extraction of the layout just before the ECO. None of the nets that the
-ECO changed or added reaches a clock pin, so the tree is the same in both. Skew is the spread between the earliest
-and the latest register.
+the release layout with sign-off's extraction of it (the ECO changed no net). Skew is the spread between the
+earliest and the latest register. Sign-off's own clock check reads the same mean at SS (270.4 ps).
 
-=======  ======  =========  ==========  =========  ==========  ========
-Clock    Corner  Registers  Earliest    Mean       Latest      Skew
-=======  ======  =========  ==========  =========  ==========  ========
-clk      SS      18,926     337.3 ps    350.9 ps   369.1 ps    31.7 ps
-clk      FF      18,926     218.3 ps    228.5 ps   249.3 ps    31.0 ps
-pclk     SS      93         124.8 ps    125.5 ps   125.8 ps    1.0 ps
-pclk     FF      93         75.9 ps     76.6 ps    77.0 ps     1.2 ps
-=======  ======  =========  ==========  =========  ==========  ========
+=======  ======  =========  ==========  =========  ==========  ========  ==================
+Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.0
+=======  ======  =========  ==========  =========  ==========  ========  ==================
+clk      SS      18,926     254.1 ps    270.4 ps   280.1 ps    26.0 ps   350.9 ps
+clk      FF      18,926     177.4 ps    194.7 ps   205.9 ps    28.5 ps   228.5 ps
+pclk     SS      93         98.3 ps     98.8 ps    99.4 ps     1.1 ps    125.5 ps
+pclk     FF      93         65.2 ps     65.7 ps    66.3 ps     1.2 ps    76.6 ps
+=======  ======  =========  ==========  =========  ==========  ========  ==================
 
-The registers at the ports stand against their clock's mean arrival as below (same report, negative is earlier
-than the mean). Sign-off's own check of them, with its limit of 35 ps for ``clk``, was not part of the timing run
-on run 14's ECO.
+Without the input stream's 261 capture registers, which are clocked ahead on purpose, the skew of ``clk`` is
+24.8 ps at SS and 28.5 ps at FF. The registers at the ports stand against their clock's mean arrival as below
+(same report, negative is earlier than the mean). Sign-off's port skew check passes with its limit of 35.45 ps
+for ``clk``: 16.4 ps at SS, 11.9 ps at TT and 11.2 ps at FF.
 
 ===================  =====  =========  =================  =================
 Ports                Clock  Registers  SS (ps)            FF (ps)
 ===================  =====  =========  =================  =================
-input stream         clk    261        -13.6 to +1.0      +1.5 to +10.7
-``s_axis_tready``    clk    1          -11.9              +3.9
-output stream        clk    133        -8.4 to +13.1      -4.3 to +6.2
-``m_axis_tready``    clk    270        -8.4 to +13.1      -4.3 to +6.2
-APB inputs           pclk   53         -0.6 to +0.3       -0.7 to +0.5
-APB outputs          pclk   36         -0.6 to +0.2       -0.7 to +0.3
+input stream         clk    261        -16.3 to +4.4      -9.7 to +7.4
+``s_axis_tready``    clk    1          +3.2               +6.5
+output stream        clk    133        -0.7 to +2.7       +4.4 to +6.0
+``m_axis_tready``    clk    270        -2.3 to +2.7       +3.9 to +6.0
+APB inputs           pclk   53         -0.4 to +0.6       -0.5 to +0.7
+APB outputs          pclk   36         -0.5 to +0.4       -0.5 to +0.6
 ===================  =====  =========  =================  =================
 
-Every SRAM is clocked ahead of the registers that feed it, by 34.3 to 46.2 ps at SS and 21.6 to 31.0 ps at FF, and
+Every SRAM is clocked ahead of the registers that feed it, by 31.3 to 45.3 ps at SS and 20.8 to 37.4 ps at FF, and
 the clock report passes at both corners. This is internal to the block.
 
 Port budgets
@@ -102,32 +108,29 @@ data, valid, last and user.
 Ports                    Outside   Inside    Used      Setup slack  Hold slack
                                                        SS           FF
 =======================  ========  ========  ========  ===========  ===========
-input stream             460 ps    249 ps    248.6 ps  +0.4 ps      +4.8 ps
-``s_axis_tready``        460 ps    249 ps    187.2 ps  +61.8 ps     +73.2 ps
-output stream            320 ps    389 ps    258.0 ps  +131.0 ps    +59.4 ps
-``m_axis_tready``        320 ps    389 ps    359.7 ps  +29.3 ps     +23.6 ps
-APB inputs               5 ns      5 ns      0.54 ns   +4.46 ns     +27.2 ps
-APB outputs              5 ns      5 ns      0.34 ns   +4.66 ns     +71.7 ps
-``rst_n``                354.5 ps  354.5 ps  222.6 ps  +131.9 ps    +12.7 ps
-``presetn``              5 ns      5 ns      0.24 ns   +4.76 ns     +45.6 ps
+input stream             460 ps    249 ps    225.1 ps  +23.9 ps     +9.8 ps
+``s_axis_tready``        460 ps    249 ps    173.6 ps  +75.4 ps     +65.0 ps
+output stream            320 ps    389 ps    242.7 ps  +146.3 ps    +61.4 ps
+``m_axis_tready``        320 ps    389 ps    339.2 ps  +49.8 ps     +20.6 ps
+APB inputs               5 ns      5 ns      0.54 ns   +4.46 ns     +27.9 ps
+APB outputs              5 ns      5 ns      0.34 ns   +4.66 ns     +71.2 ps
+``rst_n``                354.5 ps  354.5 ps  255.3 ps  +99.2 ps     +28.6 ps
+``presetn``              5 ns      5 ns      0.24 ns   +4.76 ns     +49.6 ps
 =======================  ========  ========  ========  ===========  ===========
 
-Every slack in the table is sign-off's, from its timing run on run 14's ECO in the functional mode with its own
-extraction of that layout. The input stream uses all but 0.4 ps of its 249 ps, so the top must keep the stream's
-input delay within 460 ps.
+Every slack in the table is sign-off's, from the release run's timing in the functional mode with its own
+extraction of the release layout, taken by port group with ``make port-slack``. The input stream uses 225.1 ps of
+its 249 ps and keeps +9.8 ps of hold at FF with no ECO cell: its window between setup at SS and hold at FF is
+33.7 ps at block level, against 5.2 ps in release 1.0 (+0.4 and +4.8 ps after 322 delay buffers and 234 port
+buffer swaps).
 
 Sign-off lists only the worst path into each endpoint, which hides a port's path wherever another path into the
-same register is worse. That happened at one register behind ``m_axis_tready``, where a path from the upsampler
-reads +22.8 ps of hold at FF. We timed that port in a session of our own in OpenSTA, on the netlist of run 14's
-ECO with the project SDC in the functional mode, FF libraries and sign-off's extraction of the layout just before
-the ECO. The ECO only added delay buffers on input stream data pins and changed the port buffers' threshold
-voltage, so that extraction covers the path. The session reads +35.4 ps on the hidden path and +23.9 ps at the
-register that sign-off names with +23.6 ps, so the table keeps sign-off's figure. On the hold of the other groups
-at FF the session and sign-off agree within 0.4 ps.
+same register is worse. In release 1.0 that hid an ``m_axis_tready`` path at one register, and a session of our
+own in OpenSTA showed it better than the figure in the table. That session was not repeated on release 1.1.
 
-In scan shift every port has half of the 10 ns period outside the block. Sign-off on run 14's ECO reads a worst
-setup slack at SS of +4.46 ns at the inputs and +4.64 ns at the outputs in that mode, and the same hold at FF as
-in the functional mode.
+In scan shift every port has half of the 10 ns period outside the block. Sign-off on the release layout reads a
+worst setup slack at SS of +4.46 ns at the inputs and +4.66 ns at the outputs (a scan output) in that mode, and the same hold at
+FF as in the functional mode.
 
 Resets
 ------
@@ -151,8 +154,8 @@ Scan
 ----
 
 The block has full scan with 17 chains, stitched by location. Chains 0 to 15 are on ``clk`` and chain 16 on
-``pclk``. Lengths and polarity were traced from the netlist of run 14's ECO with ``scripts/scan_chains.py``. An
-inverting chain delivers the complement of the bit shifted in.
+``pclk``. Lengths and polarity were traced from the release layout's netlist with ``scripts/scan_chains.py``,
+and are release 1.0's. An inverting chain delivers the complement of the bit shifted in.
 
 =====  =====  ========  ==========  ==================  =================
 Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
@@ -179,8 +182,8 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
 ``presetn`` are held at 1, and both clocks run at 100 MHz. ``test_mode`` opens the clock gates, takes the reset
 pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
-``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the netlist
-of run 14's ECO in the release run.
+``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the release
+layout's netlist, with the clock tree's copies of the gates, in the release run.
 
 Power connection and bumps
 --------------------------
@@ -208,7 +211,8 @@ from straps on the pad layer, must land only on M9 straps of the right rail and 
 Power grid as built
 -------------------
 
-The table lists the straps of run 14's ECO, read from its DEF. The grid is the same as in run 4. Positions are
+The table lists the straps of release 1.0 (run 14's ECO), read from its DEF. The grid is the same as in run 4,
+and release 1.1's DEF carries the same M5 to M9 supply wiring. Positions are
 strap centres from the die's lower left corner. Each rail repeats at the pitch, and the two rails of a layer
 interleave.
 
@@ -236,8 +240,8 @@ M9     vertical     1.6 um    8.0 um    x = 3.08              x = 7.08          
 - M8 and M9 carry nothing but power. Their straps end inside the core, so nothing of the grid reaches the die
   edge.
 
-The grid's share of the M2 to M7 tracks inside the core, from ``scripts/grid_tracks.tcl`` on the DEF of run 14's
-ECO:
+The grid's share of the M2 to M7 tracks inside the core, from ``scripts/grid_tracks.tcl`` on the DEF of the
+release layout (the same figures as release 1.0's):
 
 =======  ==========  ======
 Layer    Direction   Share
@@ -257,49 +261,50 @@ landing patches of the stacked vias.
 Static IR drop
 --------------
 
-The figures in this section come from the release run (``make signoff SIGNOFF_ARGS=--release`` on run 14's ECO).
-Sign-off computes the static drop of each rail at the typical corner (0.70 V), with the power of the bench's
-sustained workload, fed at the bump points above. The specification asks for at most 3% per rail at 1.25 times
-that power, and static drop is linear in current, so the limit at the workload's own power is 2.4%.
+The figures in this section come from the release 1.1 run. Sign-off computes the static drop of each rail at the
+typical corner (0.70 V), with the power of the bench's sustained workload, fed at the bump points above. The
+specification asks for at most 3% per rail at 1.25 times that power, and static drop is linear in current, so the
+limit at the workload's own power is 2.4%.
 
-The power behind it is 134.7 mW on the workload run (``test=workload``, weights loaded at the 100 MHz APB clock,
+The power behind it is 137.1 mW on the workload run (``test=workload``, weights loaded at the 100 MHz APB clock,
 activity counted over 122 us of the sustained run). Of that, 72.6 mW is in the SRAMs, where the specification
 counts each SRAM as accessed every cycle, at 1.8 mW for each of the 23 SRAMs of 256 x 128, 3.2 mW for each of the
 four of 256 x 256 and 1.2 mW for the 64 x 256, on top of what their Liberty views state. The clock network takes
-13.6 mW and leakage 3.8 mW. The SRAM views are typical only and the SRAM figures are the specification's, so power
-and IR drop are estimates.
+16.0 mW (13.6 mW in release 1.0) and leakage 3.8 mW. The SRAM views are typical only and the SRAM figures are the
+specification's, so power and IR drop are estimates.
 
 ======  ==================  ===================  ===================  ==================  ====================
 Rail    Worst drop, 1.0x    % of 0.70 V          % of 0.63 V          Worst drop, 1.25x   % of 0.70 V, 1.25x
-        (134.7 mW)          (sign-off's figure)                       (168.4 mW)
+        (137.1 mW)          (sign-off's figure)                       (171.4 mW)
 ======  ==================  ===================  ===================  ==================  ====================
-VDD     15.1 mV             2.16%                2.40%                18.9 mV             2.70%
-VSS     15.3 mV             2.18%                2.42%                19.1 mV             2.73%
+VDD     15.6 mV             2.23%                2.48%                19.5 mV             2.79%
+VSS     16.7 mV             2.39%                2.65%                20.9 mV             2.98%
 limit                       2.4%                 2.4%                                     3%
 ======  ==================  ===================  ===================  ==================  ====================
 
-Against the 0.70 V of the corner at which sign-off computes, both rails pass, with 2.70% and 2.73% at 1.25 times
-the power. The same millivolts taken as a share of the slow corner's 0.63 V reach the limit on VDD and exceed it
-on VSS by 0.02%. That reading mixes the typical corner's current with the slow corner's supply, and sign-off has
-not computed the drop at 0.63 V. We list it as open.
+Against the 0.70 V of the corner at which sign-off computes, both rails pass, with 2.79% and 2.98% at 1.25 times
+the power; VSS keeps 0.01% of margin at the workload. The same millivolts taken as a share of the slow corner's
+0.63 V exceed the limit on both rails. That reading mixes the typical corner's current with the slow corner's
+supply, and sign-off has not computed the drop at 0.63 V. We list it as open. Both rails drop more than in release
+1.0 (2.16% and 2.18%).
 
-Where the worst drop lies (release run):
+Where the worst drop lies (release 1.1 run):
 
-- VDD: 15.1 mV at (286.8, 133.1) um, at a clock buffer of the dot-product array's gated clock
-  (``clkbuf_3_6__f__023251_``), in the middle band between the weight banks.
-- VSS: 15.3 mV at (237.8, 125.8) um, at the root buffer of the same gated clock (``clkbuf_0__023251_``), under the
-  VDD bump at (225, 125).
+- VDD: 15.6 mV at (283.5, 135.8) um, at a level-1 node of the clock tree's top (``clock_top_1_1``), over the
+  dot-product array's half of the band.
+- VSS: 16.7 mV at (242.6, 135.5) um, at the SRAM tap of weight bank 2 (``clock_sram_tap_14``), which stands
+  beside the SRAM branch and level-2 node of the same half, under the VDD bump at (225, 125).
 
-Each rail's drop peaks under the other rail's bumps, where the nearest own bumps are 50 um away, and it is highest
+Each rail's drop peaks near the other rail's bumps, where the nearest own bumps are 50 um away, and it is highest
 where the array's current meets that spot. The maps show the drop over the die with both rails' bumps, the feed
 points and the worst point. ``make ir-maps`` draws them into ``build/ir_maps`` from the ``ir`` folder of a
 sign-off run, by default the whole run's (``IR_MAPS_INPUT`` picks another, and ``IR_MAPS_RUN`` names it in the
 titles).
 
-.. image:: ../runs/ir_vdd.png
+.. image:: ../runs/012_ir_vdd.png
    :width: 640
 
-.. image:: ../runs/ir_vss.png
+.. image:: ../runs/012_ir_vss.png
    :width: 640
 
 Routing over the block
@@ -315,8 +320,8 @@ Views and how to rebuild them
 
 ``make views`` writes the hand-off views of a routed layout into ``build/views/``. By default it reads the layout
 after the ECO, and ``VIEW_LAYOUT`` names any other folder that holds ``1_2_yosys.v`` and
-``6_final.{def,gds,odb}``. The figures in this section come from the views of run 14's ECO, built and read back
-by the release run.
+``6_final.{def,gds,odb}``. The figures in this section come from the views of the release layout, built and
+read back by the release 1.1 run.
 
 =====================================  ====================================================================
 File                                   Contents
@@ -354,7 +359,7 @@ run 4).
 Every view is read back once: the LEF with the technology LEF, the GDS with KLayout, each Liberty model by OpenSTA
 as the one cell of a top, and each SDC by OpenSTA with the netlist and SPEF. The netlist and SPEF are read in the
 block's own arc sessions, and ``aspp_head.pg.v`` is not read back. On run 4 the SDC files gave no warning and a
-clean ``check_setup``, and so did those of the release run. In shift mode these sessions read copies of the register libraries without the condition on
+clean ``check_setup``, and so did those of both release runs. In shift mode these sessions read copies of the register libraries without the condition on
 the clock gates' falling arc, as sign-off does, because otherwise the registers behind the open gates go untimed.
 
 The port-arc comparison times both sides in OpenSTA under the project SDC of the mode, with propagated clocks and
@@ -363,35 +368,35 @@ reads the netlist and SPEF. The model's side reads one corner's model as the onl
 ports, keeps the cell derate and leaves out the block's path exceptions, which name its registers. An input's arc
 is its setup or hold time at the pin, and an output's arc its clock to output delay. The tolerance is 2 ps on the
 arcs of ``clk`` and 20 ps on those of ``pclk``, and an arc that only one side has fails too. On run 4 every core
-clock arc matched within 1.1 ps. On the release run the comparison fails on 8 arcs, all on the pessimistic side:
-``m_axis_tready`` hold by 5.9 ps at SS and 2.7 ps at FF, and the setup of ``apb_pwdata[16]`` and ``[25]`` at SS by
-21.1 and 20.3 ps, in both modes. The APB inputs pass the bridge's decode logic to several registers, and the model
-is also up to 7.9 ps optimistic there on hold, under the 8 ps hold uncertainty. We have not found why the
-``m_axis_tready`` hold arc moved from +0.2 ps on run 4 to +5.9 ps, and the item stays open.
+clock arc matched within 1.1 ps. On the release 1.1 run the comparison fails on 4 arcs, all on the pessimistic
+side: ``m_axis_tready`` hold by 5.9 ps at SS and 3.5 ps at FF, in both modes. The APB inputs pass the bridge's
+decode logic to several registers; the model is up to 18.1 ps pessimistic there on setup, inside the 20 ps
+tolerance of ``pclk``, and up to 7.6 ps optimistic on hold, under the 8 ps hold uncertainty. The ``m_axis_tready``
+hold arc read +0.2 ps on run 4 and +5.9 ps in release 1.0, and the cause was not found; the item stays open.
 
-Model minus block on the release run, smallest to largest over the group's ports (ps):
+Model minus block on the release 1.1 run, smallest to largest over the group's ports (ps):
 
 =============  =====  ==============  ==============  ==============  ==============
 Ports          Check  func SS         func FF         shift SS        shift FF
 =============  =====  ==============  ==============  ==============  ==============
-input stream   setup  -0.4 to -0.3    -1.4 to -0.2    -0.9 to -0.3    -0.9 to -0.3
-input stream   hold   +0.5 to +0.6    +0.3 to +0.4    +0.5 to +0.6    +0.5 to +0.6
-stream ready   max    +0.8 to +0.8    +0.8 to +0.8    +0.8 to +0.8    +0.8 to +0.8
-stream ready   min    +0.1 to +0.1    +0.3 to +0.3    +0.1 to +0.1    +0.3 to +0.3
-output stream  max    +0.5 to +1.1    +0.7 to +1.0    +0.5 to +1.1    +0.7 to +1.0
-output stream  min    -0.2 to +0.3    +0.1 to +0.3    -0.2 to +0.3    +0.1 to +0.3
-output ready   setup  -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1
-output ready   hold   +5.9 to +5.9    +2.7 to +2.7    +5.9 to +5.9    +2.7 to +2.7
-APB inputs     setup  +5.3 to +21.1   +3.0 to +8.8    +5.3 to +21.1   +3.0 to +8.8
-APB inputs     hold   -7.9 to -1.6    -6.8 to -1.6    -7.9 to -1.6    -6.8 to -1.6
-APB outputs    max    -0.3 to +0.5    +0.1 to +0.4    -0.3 to +0.5    +0.2 to +0.4
-APB outputs    min    -0.2 to +0.2    +0.0 to +0.2    -0.2 to +0.5    +0.0 to +0.3
-resets         setup  -0.1 to +5.8    -0.3 to +4.9    none            none
-resets         hold   -4.5 to +0.2    -3.8 to +0.5    none            none
-test           setup  -0.2 to +0.5    -0.3 to +0.4    -0.2 to +0.5    -0.3 to +0.4
-test           hold   -0.3 to +0.4    -0.4 to +0.5    -0.3 to +0.4    -0.4 to +0.5
-test           max    none            none            +0.5 to +1.3    +0.4 to +1.1
-test           min    none            none            -0.4 to +0.7    +0.1 to +0.5
+input stream   setup  -0.1 to -0.0    -0.1 to -0.1    -1.8 to -0.0    -1.0 to -0.1
+input stream   hold   +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2
+stream ready   max    +0.3 to +0.3    +0.4 to +0.4    +0.3 to +0.3    +0.4 to +0.4
+stream ready   min    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1
+output stream  max    +0.3 to +0.4    +0.2 to +0.5    +0.3 to +0.4    +0.2 to +0.5
+output stream  min    -0.1 to +0.0    -0.1 to +0.1    -0.1 to +0.0    -0.1 to +0.1
+output ready   setup  +0.0 to +0.0    +0.3 to +0.3    +0.0 to +0.0    +0.3 to +0.3
+output ready   hold   +5.9 to +5.9    +3.5 to +3.5    +5.9 to +5.9    +3.5 to +3.5
+APB inputs     setup  +4.9 to +18.1   +2.5 to +7.9    +4.9 to +18.1   +2.5 to +7.9
+APB inputs     hold   -7.6 to -1.8    -5.8 to -2.1    -7.6 to -1.8    -5.8 to -2.1
+APB outputs    max    -0.4 to +0.2    -0.0 to +0.2    -0.3 to +0.2    +0.0 to +0.2
+APB outputs    min    -0.4 to +0.0    -0.1 to +0.1    -0.4 to +0.2    -0.1 to +0.1
+resets         setup  +0.1 to +6.5    +0.0 to +5.7    none            none
+resets         hold   -5.5 to -0.0    -4.6 to +0.1    none            none
+test           setup  -0.0 to +0.4    -0.0 to +0.4    -0.0 to +0.4    -0.0 to +0.4
+test           hold   -0.3 to +0.1    -0.4 to +0.1    -0.3 to +0.1    -0.4 to +0.1
+test           max    none            none            +0.0 to +0.8    +0.1 to +0.6
+test           min    none            none            -0.3 to +0.2    -0.1 to +0.1
 =============  =====  ==============  ==============  ==============  ==============
 
 "none" marks ports that the mode holds constant (scan outputs in func, resets in shift).
@@ -399,19 +404,20 @@ test           min    none            none            -0.4 to +0.7    +0.1 to +0
 Open items and estimates
 ------------------------
 
-- The release run passed sign-off on run 14's ECO in both modes, with +0.4 ps of setup at SS and +4.8 ps of hold
-  at FF at the worst. The project's own clock report passes at both corners.
-- Our aim of 5 ps of margin is met on hold except at 3 input stream registers, and missed on setup at 21 input
-  stream registers. Their window between setup at SS and hold at FF is only 13 to 20 ps, and each ps of hold delay
-  costs about two at SS (run record "Run 14 ECO: hold on the stream inputs, on sign-off's own timing").
-- The timing models differ from the block's own timing beyond the comparison's tolerance on 8 arcs, all
+- The release 1.1 run passed sign-off on the release layout in both modes, with +11.7 ps of setup at SS and
+  +6.7 ps of hold at FF at the worst, and no ECO cell. The project's clock report passes at both corners on the
+  SRAM offsets; its comparison with the release 1.1 targets fails on the mean insertion delay (270.4 ps against
+  270) and the cross-corner range (16.9 ps against 15).
+- The clock tree's insertion delay fell by 80.5 ps at SS and 33.8 ps at FF since release 1.0: a top balanced to
+  release 1.0 must re-balance (section "Clocks").
+- The timing models differ from the block's own timing beyond the comparison's tolerance on 4 arcs, all
   pessimistic (section "Views and how to rebuild them").
-- IR drop as a share of 0.63 V reaches the limit on VDD and exceeds it by 0.02% on VSS (section "Static IR drop").
-  Power and IR are estimates because the SRAM views are typical only and their power is the specification's
-  figure.
+- IR drop passes sign-off's 2.4% on both rails, VSS by 0.01%, and as a share of 0.63 V exceeds it on both (section
+  "Static IR drop"). Power and IR are estimates because the SRAM views are typical only and their power is the
+  specification's figure.
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
-- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release layout passed the release run's
-  draw and those of four further seeds (run record of the release).
+- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.1 layout passed the release run's
+  draw (further draws: run record of release 1.1).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.
