@@ -113,9 +113,10 @@ Second set of cases
 Review of the clock-tree plan for release 1.1
 ---------------------------------------------
 
-These cases were raised against the plan for a new clock tree. The tree is built as the band tree
-(``CLOCK_TREE=band``, run record "Band clock tree: release 1.0 measured, the tree built, and where it stands"); the
-figures below are from sign-off's extraction of its layout (band run 3) unless a row says otherwise.
+These cases were raised against the plan for a new clock tree. The tree is built as the band tree, released as
+release 1.1 (run records "Band clock tree: release 1.0 measured, the tree built, and where it stands" and
+"Release 1.1: the band clock tree, from B4 to the release run"); the figures below are from the release 1.1 run,
+with the clock report on sign-off's extraction of its layout, unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -132,35 +133,37 @@ figures below are from sign-off's extraction of its layout (band run 3) unless a
      - The array's gate is cloned into each leaf in place of the leaf buffer; the gated classes' drivers hang a
        level higher, on branches of their own, and are balanced against the free regions before repair.
      - the clock report's class and cross-corner tables; sign-off hold at FF
-     - open: skew 29.5 ps at SS (met) and 31.6 ps at FF (target 30); cross-corner range 15.9 ps (target 15),
-       gated mean +3.1 ps and ungated -2.6 ps; hold met at FF (+12.1 ps)
+     - open: skew 24.8 ps at SS and 28.5 ps at FF (met, target 30); cross-corner range 16.9 ps (target 15),
+       gated mean +4.0 ps and ungated -3.3 ps; hold met at FF (+6.7 ps)
    * - R2. A top over the whole die puts region drivers over the SRAM rows, with unequal loads, and leaves out the
        trunk from the pin.
      - high
      - The top runs over the logic band from a trunk at the pin; 16 region drivers of equal register count stand
        at their registers' centres; nodes stand midway between their children.
      - the clock report's region driver table at SS and FF
-     - done: every region driver lies in the band; their outputs arrive within a band of a few ps at SS, the
-       small region 3 apart (run record)
+     - done: every region driver lies in the band; their outputs arrive within 215.0 to 224.6 ps at SS, the
+       small region 3 (84 registers) apart at 245.3 ps
    * - R3. Moving the capture leaves and SRAM gates after balancing undoes the matched top.
      - high
      - The capture registers get a region driver of their own, balanced 20 ps ahead of the target; each SRAM
        gate gets a tap of its own; nothing is moved after balancing, and the SRAM taps and gates are sized in the
        next step.
      - stream setup at SS and hold at FF with at most 50 ECO cells; the clock report's SRAM offsets
-     - stream inputs met with no ECO cell (setup +9.1 ps at SS, hold +12.1 ps at FF over all endpoints); SRAM
-       offsets 19.7 to 44.7 ps at SS, 3 of 28 under 30 ps (open)
+     - done: stream inputs met with no ECO cell (setup +23.9 ps at SS, hold +9.8 ps at FF); SRAM offsets 31.3 to
+       45.3 ps at SS, all 28 within 30 to 50 ps
    * - R4. The block's mean clock arrival is part of its interface; a top balanced to release 1.0 clocks the new
        block early.
      - medium
      - The new insertion delays go into the integration notes and the timing models, with a note that the top
        must re-balance.
      - the integration notes' clock table; the views' port-arc comparison on the new layout
-     - not done: the band tree is not released, so the notes and models keep release 1.0's figures
+     - done: the integration notes give the new insertion delays (270.4 ps at SS, 194.7 ps at FF) and the note
+       to re-balance; the release 1.1 run wrote the models and ran the comparison, which fails on 4 arcs, all
+       pessimistic (``signoff/pending``)
    * - R5. The clock power cut had no source.
      - medium
      - Clock power is split into leaf level, upper tree and gates from sign-off's power run, by the same script
        for both trees.
      - ``make clock-power`` on both layouts
-     - open: release 1.0 13.59 mW of 134.7 mW; band tree 16.05 mW of 137.3 mW (gates 1.89 mW, upper tree
-       4.86 mW, leaf level 9.30 mW), so the band tree does not meet the target
+     - open: release 1.0 13.59 mW of 134.7 mW; release 1.1 16.01 mW of 137.1 mW (gates 1.89 mW, upper tree
+       4.83 mW, leaf level 9.29 mW), so the target is not met

@@ -295,13 +295,16 @@ those registers a few ps ahead of the mean. After global routing, each capture r
 The scan chains are stitched again leaf by leaf after the tree, so that shift links share their clock path.
 Port budgets count from the mean clock arrival, so the SDC is read again once the tree has its final shape.
 
-The band tree (``CLOCK_TREE=band``) is the tree planned for release 1.1 and is not released. A trunk from the pin
+The paragraphs above describe release 1.0's tree, which ``CLOCK_TREE=stock`` still builds. Release 1.1 has the
+band tree, the default build since then. A trunk from the pin
 feeds two root drivers in the middle of the logic band, and a binary top of matched branches over the band ends
 in 16 region drivers of equal register count. The depthwise and upsampler gates are cloned at the region level
 and the array's gate into each leaf, on branches one level higher than the free registers, and the SRAM gates
-get taps of their own. The region-level cells are balanced before timing repair, the SRAM taps and gates in the
-next step's own session, and nothing is moved afterwards. The run record "Band clock tree: release 1.0 measured,
-the tree built, and where it stands" gives its figures and what it still misses.
+get taps of their own, which stand in rows across their branch. The region-level cells are balanced before
+timing repair, the SRAM taps and gates in the next step's own session, and nothing is moved afterwards; a tap
+that stays late there goes a level up, onto the root driver. The capture registers need no move and no delay
+buffers with it. The run records "Band clock tree: release 1.0 measured, the tree built, and where it stands" and
+"Release 1.1: the band clock tree, from B4 to the release run" give its figures and what it still misses.
 
 Power grid
 ----------
