@@ -302,8 +302,8 @@ in 16 region drivers of equal register count. The depthwise and upsampler gates 
 and the array's gate into each leaf, on branches one level higher than the free registers, and the SRAM gates
 get taps of their own, which stand in rows across their branch. The region-level cells are balanced before
 timing repair, the SRAM taps and gates in the next step's own session, and nothing is moved afterwards; a tap
-that stays late there goes a level up, onto the root driver. The capture registers need no move and no delay
-buffers with it. The run records "Band clock tree: release 1.0 measured, the tree built, and where it stands" and
+that stays late there goes a level up, onto the root driver. The capture registers have a region driver of their own and
+need no move; the flow's hold repair still puts 519 delay cells before them, and the ECO none. The run records "Band clock tree: release 1.0 measured, the tree built, and where it stands" and
 "Release 1.1: the band clock tree, from B4 to the release run" give its figures and what it still misses.
 
 Power grid
