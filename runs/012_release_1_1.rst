@@ -4,10 +4,10 @@ Release 1.1: the band clock tree, from B4 to the release run
 Band run B3 passed every sign-off check but IR: its SRAM taps stood seven together beside one branch, and VSS
 dropped 2.52% there. Runs B4 to B8 spread the taps, moved the gated classes and the late SRAMs, and each was
 judged by sign-off's timing run and the clock report on sign-off's extraction, and B4, B6 to B8 by sign-off's IR
-check too. B7 became release 1.1. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
+check too. B7 became release 1.1. B9, after the release run, tested a cause of the SRAM inputs' hold cells. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
 built, and where it stands*.
 
-Runs B4 to B8
+Runs B4 to B9
 -------------
 
 Two trials were judged only at the tree stage, with the clock report on placement estimates, and not kept:
@@ -42,6 +42,8 @@ B7    taps lifted from 5 ps late     270.4   24.8 /     16.9    31.3 to 45.3  +1
 B8    lifted taps 10 um towards the  271.8   24.7 /     17.0    32.5 to 45.7  +13.0 /      2.24 /      0
       root driver (not kept)                 28.6                             +8.0         2.28%
 ====  =============================  ======  =========  ======  ============  ===========  ==========  =========
+
+Run B9 (hold cells at the SRAM inputs, below) was judged by ``make hold-cells`` on its final layout alone.
 
 B3's mean is sign-off's own figure; the release run showed that the clock report and sign-off's clock check agree
 on the mean (270.4 ps both). B5's timing and IR were not read before the next run overwrote them.
@@ -149,8 +151,14 @@ What limits the misses
   free registers' long top wires do, and the capture registers' lead shrinks from 15.6 ps at SS to 8.6 ps at FF.
   The depthwise clones end +8 to +9 ps and the capture registers -7.6 ps. Slowing the gated classes (B5) widened
   the range; weighing FF into the balance and balancing again at global route (band tree record) did not narrow it.
-- Hold cells: the SRAM inputs (189 to 335) and logic endpoints (60 to 144) grew while the others fell. Their cause
-  was not looked into, and no run aimed at these two classes.
+- Hold cells: the SRAM inputs (189 to 335) and logic endpoints (60 to 144) grew while the others fell. The pool
+  SRAM takes 165 as in release 1.0 (166); the growth lies at the SRAMs whose taps went a level up (weight banks 2
+  and 3: 118 against 18; line-buffer banks 0, 1, 10 and 11: 46 against 2). Their small lifted tap drives the long
+  way to the gate, and their lead shrinks more from SS to FF than the others' (bank 11: 33.3 ps at SS, 20.8 ps at
+  FF; weight bank 0, not lifted: 41.4 and 33.7 ps). Run B9 tested another cause, delay cells put in by the tree
+  step's hold repair before the trim: it took the SRAM-input cells on single-load chains out in the trim's
+  session, but found 4, since the global-route step's repair puts in nearly all of them (at the tree step only 4
+  stood before SRAM inputs), and it ended with 371; not kept. The logic class was not looked into.
 - Clock power: the upper tree (4.83 mW against 3.12) and the gate clones (1.89 mW against 0.04, of which 1.46 is
   switching that the leaf level carried before) cost more than the leaf level saves (9.29 mW against 10.43). The
   top's SLVT drivers over long M6 and M7 wires and the 28 SRAM taps with their long wires make most of the upper
