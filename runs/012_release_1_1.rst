@@ -196,5 +196,23 @@ a session with one corner loaded, since with several loaded the fast view takes 
 that arc in the models of the release run: ``m_axis_tvalid`` at the smallest load and slew gives 247.4 ps in the
 FF models of both modes against 369.1 ps in the SS model.
 
-Not checked here: DRC beyond sign-off's 200 windows (further draws below, where they ran), the power and IR drop
-with SRAM views other than typical, and a top balanced to the new insertion delays.
+DRC on further draws
+--------------------
+
+Sign-off's deck draws 200 of the die's 999 windows on each run. On the release layout (the release run's DEF and
+GDS, in the clone) the drc group ran again with four further seeds, each with its own ``--out``:
+
+=========  ===========  ===========================================================================
+Seed       Windows      Result
+=========  ===========  ===========================================================================
+release    200          PASS; 148,173 markers in the 13 rules that stock blocks break, not judged
+11         200          PASS; 147,013 such markers
+12         200          PASS; 153,721 such markers
+13         200          PASS; 150,864 such markers
+14         200          PASS; 147,422 such markers
+=========  ===========  ===========================================================================
+
+How far the five draws overlap was not worked out, so they cover between 200 and 999 windows of the die.
+
+Not checked here: the windows that no draw took, the power and IR drop with SRAM views other than typical, IR drop
+at the slow corner's supply, and a top balanced to the new insertion delays.
