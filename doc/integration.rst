@@ -418,6 +418,6 @@ Open items and estimates
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
 - Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.1 layout passed the release run's
-  draw (further draws: run record of release 1.1).
+  draw and those of four further seeds (run record of release 1.1).
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.
