@@ -166,4 +166,5 @@ with the clock report on sign-off's extraction of its layout, unless a row says 
        for both trees.
      - ``make clock-power`` on both layouts
      - open: release 1.0 13.59 mW of 134.7 mW; release 1.1 16.01 mW of 137.1 mW (gates 1.89 mW, upper tree
-       4.83 mW, leaf level 9.29 mW), so the target is not met
+       4.83 mW, leaf level 9.29 mW), so the target is not met; smaller tree-builder cells saved 0.08 mW (band
+       run B10), and the growth lies in the upper levels that cut the insertion delay

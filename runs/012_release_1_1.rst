@@ -4,11 +4,12 @@ Release 1.1: the band clock tree, from B4 to the release run
 Band run B3 passed every sign-off check but IR: its SRAM taps stood seven together beside one branch, and VSS
 dropped 2.52% there. Runs B4 to B8 spread the taps, moved the gated classes and the late SRAMs, and each was
 judged by sign-off's timing run and the clock report on sign-off's extraction, and B4, B6 to B8 by sign-off's IR
-check too. B7 became release 1.1. B9, after the release run, tested a cause of the SRAM inputs' hold cells. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
+check too. B7 became release 1.1. B9 and B10, after the release run, tested causes of the SRAM inputs' hold
+cells and of the clock power. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
 built, and where it stands*.
 
-Runs B4 to B9
--------------
+Runs B4 to B10
+--------------
 
 Two trials were judged only at the tree stage, with the clock report on placement estimates, and not kept:
 
@@ -43,7 +44,9 @@ B8    lifted taps 10 um towards the  271.8   24.7 /     17.0    32.5 to 45.7  +1
       root driver (not kept)                 28.6                             +8.0         2.28%
 ====  =============================  ======  =========  ======  ============  ===========  ==========  =========
 
-Run B9 (hold cells at the SRAM inputs, below) was judged by ``make hold-cells`` on its final layout alone.
+Run B9 (hold cells at the SRAM inputs, below) was judged by ``make hold-cells`` on its final layout alone, and
+run B10 (clock power, below) by the clock report on placement estimates and sign-off's IR check with its power
+run.
 
 B3's mean is sign-off's own figure; the release run showed that the clock report and sign-off's clock check agree
 on the mean (270.4 ps both). B5's timing and IR were not read before the next run overwrote them.
@@ -159,10 +162,13 @@ What limits the misses
   step's hold repair before the trim: it took the SRAM-input cells on single-load chains out in the trim's
   session, but found 4, since the global-route step's repair puts in nearly all of them (at the tree step only 4
   stood before SRAM inputs), and it ended with 371; not kept. The logic class was not looked into.
-- Clock power: the upper tree (4.83 mW against 3.12) and the gate clones (1.89 mW against 0.04, of which 1.46 is
-  switching that the leaf level carried before) cost more than the leaf level saves (9.29 mW against 10.43). The
-  top's SLVT drivers over long M6 and M7 wires and the 28 SRAM taps with their long wires make most of the upper
-  tree's growth. No run aimed at clock power.
+- Clock power: the switching power at the registers' clock pins, leaf level and gate clones together, is release
+  1.0's (7.00 mW against 6.94). The growth is the internal power of the extra upper levels (+0.95 mW), the
+  switching of the top's and SRAM taps' long wires (+0.75 mW), and the internal power of the larger leaf buffers
+  and the clones (+0.63 mW). Run B10 limited the tree builder's cells to BUFx12f and smaller: clock power
+  15.93 mW (0.08 mW less), skew at FF 30.9 ps on placement estimates, VSS 2.35%; not kept. The upper levels are
+  what takes the insertion delay from 351 to 270 ps, so clock power and the mean insertion delay pull against
+  each other here.
 - IR drop: both rails pass the specification's 2.4%, but stay above release 1.0's. The worst points lie on the
   top's cells over the array's half of the band; B8's placement of the lifted taps takes VSS to 2.28% but costs
   the mean.
