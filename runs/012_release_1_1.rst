@@ -4,11 +4,11 @@ Release 1.1: the band clock tree, from B4 to the release run
 Band run B3 passed every sign-off check but IR: its SRAM taps stood seven together beside one branch, and VSS
 dropped 2.52% there. Runs B4 to B8 spread the taps, moved the gated classes and the late SRAMs, and each was
 judged by sign-off's timing run and the clock report on sign-off's extraction, and B4, B6 to B8 by sign-off's IR
-check too. B7 became release 1.1. B9 and B10, after the release run, tested causes of the SRAM inputs' hold
+check too. B7 became release 1.1. B9 to B11, after the release run, tested causes of the SRAM inputs' hold
 cells and of the clock power. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
 built, and where it stands*.
 
-Runs B4 to B10
+Runs B4 to B11
 --------------
 
 Two trials were judged only at the tree stage, with the clock report on placement estimates, and not kept:
@@ -44,9 +44,9 @@ B8    lifted taps 10 um towards the  271.8   24.7 /     17.0    32.5 to 45.7  +1
       root driver (not kept)                 28.6                             +8.0         2.28%
 ====  =============================  ======  =========  ======  ============  ===========  ==========  =========
 
-Run B9 (hold cells at the SRAM inputs, below) was judged by ``make hold-cells`` on its final layout alone, and
-run B10 (clock power, below) by the clock report on placement estimates and sign-off's IR check with its power
-run.
+Runs B9 and B11 (hold cells at the SRAM inputs, below) were judged by ``make hold-cells`` on their final layout
+alone, and run B10 (clock power, below) by the clock report on placement estimates and sign-off's IR check with
+its power run.
 
 B3's mean is sign-off's own figure; the release run showed that the clock report and sign-off's clock check agree
 on the mean (270.4 ps both). B5's timing and IR were not read before the next run overwrote them.
@@ -161,7 +161,11 @@ What limits the misses
   FF; weight bank 0, not lifted: 41.4 and 33.7 ps). Run B9 tested another cause, delay cells put in by the tree
   step's hold repair before the trim: it took the SRAM-input cells on single-load chains out in the trim's
   session, but found 4, since the global-route step's repair puts in nearly all of them (at the tree step only 4
-  stood before SRAM inputs), and it ended with 371; not kept. The logic class was not looked into.
+  stood before SRAM inputs), and it ended with 371; not kept. Run B11 gave the lifted taps larger cells (BUFx8 to
+BUFx16f, for a faster way out at FF): 338 cells, the same; not kept. That repair adds cells wherever hold is
+under its 15 ps margin, so the SRAM inputs of the lifted SRAMs stand a few ps under it before repair. The logic
+class moved between 114 and 182 cells over B9 to B11 without a change aimed at it, and was not looked into
+further.
 - Clock power: the switching power at the registers' clock pins, leaf level and gate clones together, is release
   1.0's (7.00 mW against 6.94). The growth is the internal power of the extra upper levels (+0.95 mW), the
   switching of the top's and SRAM taps' long wires (+0.75 mW), and the internal power of the larger leaf buffers

@@ -7,7 +7,7 @@ Two dots mean the stage was not reached or the figure was not read. The flow's h
 include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
 sign-off command's own figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14
 after its ECO, and the release row is the whole sign-off run with the release bars from a clean checkout.
-Runs B1 to B10 build the band clock tree on the same placement; B3 is a whole sign-off run in the project's
+Runs B1 to B11 build the band clock tree on the same placement; B3 is a whole sign-off run in the project's
 checkout, and B4 to B8 are sign-off's timing run on each layout (B4 and B6 to B8 with its IR check too). The
 release 1.1 row is the whole sign-off run with the release bars on B7's flow, rebuilt in a clean checkout.
 
@@ -50,4 +50,5 @@ B8   `012_release_1_1.rst`                 sign-off        +13.0     0         +
 B7   `012_release_1_1.rst`                 release 1.1     +11.7     0         +6.7      ..        0      97,366    94,999
 B9   `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
 B10  `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
+B11  `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
