@@ -162,10 +162,10 @@ What limits the misses
   step's hold repair before the trim: it took the SRAM-input cells on single-load chains out in the trim's
   session, but found 4, since the global-route step's repair puts in nearly all of them (at the tree step only 4
   stood before SRAM inputs), and it ended with 371; not kept. Run B11 gave the lifted taps larger cells (BUFx8 to
-BUFx16f, for a faster way out at FF): 338 cells, the same; not kept. That repair adds cells wherever hold is
-under its 15 ps margin, so the SRAM inputs of the lifted SRAMs stand a few ps under it before repair. The logic
-class moved between 114 and 182 cells over B9 to B11 without a change aimed at it, and was not looked into
-further.
+  BUFx16f, for a faster way out at FF): 338 cells, the same; not kept. That repair adds cells wherever hold is
+  under its 15 ps margin, so the SRAM inputs of the lifted SRAMs stand a few ps under it before repair. The logic
+  class moved between 114 and 182 cells over B9 to B11 without a change aimed at it, and was not looked into
+  further.
 - Clock power: the switching power at the registers' clock pins, leaf level and gate clones together, is release
   1.0's (7.00 mW against 6.94). The growth is the internal power of the extra upper levels (+0.95 mW), the
   switching of the top's and SRAM taps' long wires (+0.75 mW), and the internal power of the larger leaf buffers
