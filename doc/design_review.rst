@@ -167,4 +167,6 @@ with the clock report on sign-off's extraction of its layout, unless a row says 
      - ``make clock-power`` on both layouts
      - open: release 1.0 13.59 mW of 134.7 mW; release 1.1 16.01 mW of 137.1 mW (gates 1.89 mW, upper tree
        4.83 mW, leaf level 9.29 mW), so the target is not met; smaller tree-builder cells saved 0.08 mW (band
-       run B10), and the growth lies in the upper levels that cut the insertion delay
+       run B10), leaf cells of half the energy 0.71 mW at the cost of the mean, skew, SRAM window and VSS (B13),
+       and LVT leaf cells 0.12 mW (B14); the growth lies in the upper levels that cut the insertion delay, and
+       the miss stays listed after these three attempts

@@ -5,8 +5,9 @@ Band run B3 passed every sign-off check but IR: its SRAM taps stood seven togeth
 dropped 2.52% there. Runs B4 to B8 spread the taps, moved the gated classes and the late SRAMs, and each was
 judged by sign-off's timing run and the clock report on sign-off's extraction, and B4, B6 to B8 by sign-off's IR
 check too. B7 became release 1.1. B9 to B11, after the release run, tested causes of the SRAM inputs' hold
-cells and of the clock power. The record of B1 to B3 is *Band clock tree: release 1.0 measured, the tree
-built, and where it stands*.
+cells and of the clock power, and B12 to B15 made the third attempts at those two misses and one more at the
+mean insertion delay. None of B8 to B15 was kept. The record of B1 to B3 is *Band clock tree: release 1.0
+measured, the tree built, and where it stands*.
 
 Runs B4 to B11
 --------------
@@ -142,6 +143,59 @@ The clock tree of release 1.0 (left, ``make clock-picture`` on its release layou
 .. image:: 012_clock_tree.png
    :width: 400
 
+Runs B12 to B15
+---------------
+
+Each run is B7's flow with one change, built to GDS from synthesis in a checkout of its own (7 threads; B15 8),
+and judged as B4 to B8 were: sign-off's timing run and ``make eco`` (no ECO cell in any of them), the clock
+report on sign-off's extraction, ``make hold-cells``, and, for B12 to B14, sign-off's IR check (``--only ir``,
+its own ``--out``). That check writes the power table but not sign-off's clock power figure, so the clock power
+below is the clock power script's sum over the table; the script's comparison with sign-off's own figure was
+not made for these runs.
+
+====  ==============================  ======  =========  ======  ============  ==========  =======  ==========  ===========
+Run   What changed                    Mean    Skew       Cross-  SRAM          Hold cells  Clock    IR VDD /    Setup SS /
+                                      SS      SS / FF    corner  offsets       SRAM in /   power    VSS         hold FF
+                                      (ps)    (ps)       (ps)    (ps)          all         (mW)                 (ps)
+====  ==============================  ======  =========  ======  ============  ==========  =======  ==========  ===========
+B7    (release 1.1)                   270.4   24.8 /     16.9    31.3 to 45.3  335 /       16.01    2.23 /      +11.7 /
+                                              28.5                             1,946                2.39%       +6.7
+B12   SRAM taps and gates sized for   271.2   24.8 /     17.0    29.9 to 45.7  367 /       16.00    2.23 /      +10.5 /
+      the least loss of lead from             28.8                             1,972                2.35%       +6.4
+      SS to FF
+B13   leaf clusters of at most 30     272.6   25.1 /     15.8    20.5 to 45.4  352 /       15.30    2.34 /      +11.2 /
+      registers on BUFx6f                     30.2                             2,369                2.43%       +6.8
+B14   the tree builder's cells LVT    276.6   25.4 /     18.4    30.2 to 49.9  319 /       15.89    2.26 /      +30.4 /
+                                              31.6                             2,200                2.27%       +0.9
+B15   region target 13 ps below the   269.1   26.2 /     16.3    23.8 to 46.8  352 /       ..       ..          +19.0 /
+      latest free region (12)                 30.7                             1,911                            +2.3
+====  ==============================  ======  =========  ======  ============  ==========  =======  ==========  ===========
+
+- B12, hold cells (third attempt): the lifted SRAMs' lead shrinks most from SS to FF, so the trim chose, of the
+  tap and gate sizes that keep its SS offset within 3 ps, the pair whose lead shrinks least. The trim's own
+  session read the shrink of the 28 SRAMs between 10 and 20 ps, and the choice cut it by at most 3.8 ps
+  (weight bank 3's 20.2 ps not at all). A smaller shrink was partly bought with a smaller SS lead, so the fast
+  corner's lead did not grow, and the SRAM inputs took 367 cells. The sizes of a tap and a gate hardly move the
+  share of wire in the path, which sets the shrink. Row-store bank 0 fell 0.1 ps under the window. Not kept.
+- A fourth idea was stopped at the trim: the four SRAM branches as BUFx24 in place of BUFx12f, so that fewer taps
+  run late. The trim then lifted 19 taps instead of 8: the branch's load is light, and a tap is late by its
+  long way to the gate, which the branch's size does not shorten.
+- B13, clock power (second attempt): at the clock's 1.41 GHz, a BUFx12f of SLVT takes 3.4 fJ a cycle at 30 fF
+  and 2.5 fF at its input, a BUFx6f 1.7 fJ and 1.3 fF (kit Liberty, TT), at 10 ps more delay at SS. Clusters
+  of at most 30 registers on BUFx6f cut the leaf level's internal power from 3.73 to 3.25 mW and the clock
+  power by 0.71 mW, to 15.30 mW. The mean rose by 2.2 ps, FF skew reached 30.2 ps, row-store bank 1 fell to
+  20.5 ps ahead, the hold cells grew to 2,369 (stream capture 779), and VSS reached 2.43% at an array cluster's
+  buffer, above the specification's 2.4%. Not kept.
+- B14, clock power (third attempt): release 1.0's leaf cells were LVT, whose energy a cycle is about 15% below
+  SLVT's. The tree builder then took larger LVT cells, the leaf level's internal power stayed at 3.77 mW, and the
+  clock power fell by 0.12 mW only, for a mean of 276.6 ps and 31.6 ps of skew at FF. Not kept.
+- B15, mean insertion delay: region 0 (1,159 free registers) stays 10.3 ps late at its fastest driver, and the
+  target for the others lies 12 ps under it. 13 ps took the mean to 269.1 ps, under the target, but FF skew to
+  30.7 ps, and line-buffer bank 0, lifted, to 23.8 ps ahead: its sign-off arrival was 18 ps later than the
+  trim's session read it. Not kept. How far the lifted SRAMs move between the trim's estimate and sign-off
+  (B6: 9 ps; B15: 18 ps) makes every change to the tree a gamble on the SRAM window; a second trim on
+  global-route parasitics was not tried.
+
 What limits the misses
 ----------------------
 
@@ -149,7 +203,8 @@ What limits the misses
   mean (268.6 ps) with skew at 30.0 and 30.5 ps; aiming the gated classes 3 ps later met the skew and cost 1.4 ps
   (B5); each tap lifted onto a root driver loads the root that feeds about half the registers (B6 to B8, from 269.3
   to 271.8 ps). The top's wires run at the kit's least width on M6 and M7 (the plan's double width cannot be built
-  on them), and the trunk alone takes 23.6 ps of wire at SS.
+  on them), and the trunk alone takes 23.6 ps of wire at SS. B15 met the mean (269.1 ps) with a target 1 ps
+  lower, but broke the FF skew and the SRAM window.
 - Cross-corner range: the gated classes pass a clone of their gate, whose delay falls more from SS to FF than the
   free registers' long top wires do, and the capture registers' lead shrinks from 15.6 ps at SS to 8.6 ps at FF.
   The depthwise clones end +8 to +9 ps and the capture registers -7.6 ps. Slowing the gated classes (B5) widened
@@ -164,15 +219,21 @@ What limits the misses
   stood before SRAM inputs), and it ended with 371; not kept. Run B11 gave the lifted taps larger cells (BUFx8 to
   BUFx16f, for a faster way out at FF): 338 cells, the same; not kept. That repair adds cells wherever hold is
   under its 15 ps margin, so the SRAM inputs of the lifted SRAMs stand a few ps under it before repair. The logic
-  class moved between 114 and 182 cells over B9 to B11 without a change aimed at it, and was not looked into
-  further.
+  class moved between 77 and 227 cells over B9 to B15 without a change aimed at it, and was not looked into
+  further. The third attempt, B12, sized each SRAM's tap and gate for the least loss of lead from SS to FF and
+  ended with 367; the share of wire in a lifted SRAM's path, which the sizes hardly move, sets that loss. The
+  miss stays, with release 1.1's 335 SRAM-input cells as its best release figure (B14 reached 319 with a tree
+  that misses three other targets).
 - Clock power: the switching power at the registers' clock pins, leaf level and gate clones together, is release
   1.0's (7.00 mW against 6.94). The growth is the internal power of the extra upper levels (+0.95 mW), the
   switching of the top's and SRAM taps' long wires (+0.75 mW), and the internal power of the larger leaf buffers
   and the clones (+0.63 mW). Run B10 limited the tree builder's cells to BUFx12f and smaller: clock power
   15.93 mW (0.08 mW less), skew at FF 30.9 ps on placement estimates, VSS 2.35%; not kept. The upper levels are
   what takes the insertion delay from 351 to 270 ps, so clock power and the mean insertion delay pull against
-  each other here.
+  each other here. The second and third attempts went at the leaf level's internal power: cells of half the
+  energy (B13, 15.30 mW) cost 2.2 ps of mean, the FF skew, the SRAM window and VSS; LVT cells (B14) saved
+  0.12 mW. The miss stays at release 1.1's 16.01 mW; the best figure of a layout that meets the other targets
+  is B7's own.
 - IR drop: both rails pass the specification's 2.4%, but stay above release 1.0's. The worst points lie on the
   top's cells over the array's half of the band; B8's placement of the lifted taps takes VSS to 2.28% but costs
   the mean.

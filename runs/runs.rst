@@ -7,9 +7,10 @@ Two dots mean the stage was not reached or the figure was not read. The flow's h
 include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
 sign-off command's own figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14
 after its ECO, and the release row is the whole sign-off run with the release bars from a clean checkout.
-Runs B1 to B11 build the band clock tree on the same placement; B3 is a whole sign-off run in the project's
-checkout, and B4 to B8 are sign-off's timing run on each layout (B4 and B6 to B8 with its IR check too). The
-release 1.1 row is the whole sign-off run with the release bars on B7's flow, rebuilt in a clean checkout.
+Runs B1 to B15 build the band clock tree on the same placement; B3 is a whole sign-off run in the project's
+checkout, and B4 to B8 and B12 to B15 are sign-off's timing run on each layout (B4, B6 to B8 and B12 to B14 with
+its IR check too). The release 1.1 row is the whole sign-off run with the release bars on B7's flow, rebuilt in
+a clean checkout.
 
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
@@ -51,4 +52,8 @@ B7   `012_release_1_1.rst`                 release 1.1     +11.7     0         +
 B9   `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
 B10  `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
 B11  `012_release_1_1.rst`                 GDS             ..        ..        ..        ..        ..     ..        95,001
+B12  `012_release_1_1.rst`                 sign-off        +10.5     0         +6.4      ..        ..     ..        94,999
+B13  `012_release_1_1.rst`                 sign-off        +11.2     0         +6.8      ..        ..     ..        94,999
+B14  `012_release_1_1.rst`                 sign-off        +30.4     0         +0.9      ..        ..     ..        94,999
+B15  `012_release_1_1.rst`                 sign-off        +19.0     0         +2.3      ..        ..     ..        94,999
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
