@@ -13,6 +13,9 @@ LAYOUT_ARGS = OPENROAD_EXE=$(LAYOUT_TOOL) \
 	CTS_ARGS="-max_skew 20 -buf_list {$(CLOCK_BUFFERS)}"
 
 
+# Sourced by the timing model writer ahead of the constraints
+MODEL_TIMING = $(PROJECT_ROOT)/tools/model_timing.tcl
+
 # SIMULATION
 # Four-state simulation for the reset check
 FOUR_STATE_SIMULATOR = poppy
