@@ -389,7 +389,7 @@ $(VIEWS)/model.sdc: $(SDC)
 
 $(VIEWS)/aspp_head_%.lib: $(VIEWS)/model.sdc $(VIEW_GATE_LIBS)
 	LIBERTY="$(view_libs_$(view_corner))" DATABASE=$(view_layout)/6_final.odb SDC=$< SPEF=$(VIEWS)/$(view_corner).spef \
-		MODE=$(view_mode) CORNER=$(view_corner) MODEL=$@ $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/write_model.tcl \
+		MODE=$(view_mode) CORNER=$(view_corner) MODEL=$@ MODEL_TIMING=$(MODEL_TIMING) $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/write_model.tcl \
 		> $(VIEWS)/logs/model_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$*.log; rm -f $@; false; }
 
 $(VIEWS)/aspp_head.%.sdc: $(VIEWS)/aspp_head.v $(SDC) $(VIEW_GATE_LIBS)
