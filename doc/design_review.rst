@@ -158,8 +158,9 @@ with the clock report on sign-off's extraction of its layout, unless a row says 
        must re-balance.
      - the integration notes' clock table; the views' port-arc comparison on the new layout
      - done: the integration notes give the new insertion delays (270.4 ps at SS, 194.7 ps at FF) and the note
-       to re-balance; the release 1.1 run wrote the models and ran the comparison, which fails on 4 arcs, all
-       pessimistic (``signoff/pending``)
+       to re-balance; the release 1.1 run wrote the models and ran the comparison, which failed on 4 arcs, all
+       pessimistic, because the layout tool timed two inputs on one signal as switching together; with the
+       models written as sign-off times (commit 6481c17) the comparison passes on the release layout
    * - R5. The clock power cut had no source.
      - medium
      - Clock power is split into leaf level, upper tree and gates from sign-off's power run, by the same script

@@ -368,13 +368,20 @@ reads the netlist and SPEF. The model's side reads one corner's model as the onl
 ports, keeps the cell derate and leaves out the block's path exceptions, which name its registers. An input's arc
 is its setup or hold time at the pin, and an output's arc its clock to output delay. The tolerance is 2 ps on the
 arcs of ``clk`` and 20 ps on those of ``pclk``, and an arc that only one side has fails too. On run 4 every core
-clock arc matched within 1.1 ps. On the release 1.1 run the comparison fails on 4 arcs, all on the pessimistic
-side: ``m_axis_tready`` hold by 5.9 ps at SS and 3.5 ps at FF, in both modes. The APB inputs pass the bridge's
+clock arc matched within 1.1 ps. On the release 1.1 run the comparison failed on 4 arcs, all on the pessimistic
+side: ``m_axis_tready`` hold by 5.9 ps at SS and 3.5 ps at FF, in both modes. The cause lay in the timers: the
+layout tool, which writes the models, times a gate's inputs that carry one signal as switching together, and
+OpenSTA, which times the comparison's block side and, inside OpenROAD, sign-off's timing run, takes them one by
+one. On the worst ``m_axis_tready`` hold path an OAI22xp33
+has two inputs on the port's signal, and the layout tool read it 5.1 ps faster at SS. The models are now written
+with the inputs taken one by one (``tools/model_timing.tcl``), and the comparison passes on the release 1.1
+layout (``make views`` at commit 6481c17). A top timed by a tool that takes such inputs together reads the
+block's hold on ``m_axis_tready`` up to about 6 ps worse than sign-off did. The APB inputs pass the bridge's
 decode logic to several registers; the model is up to 18.1 ps pessimistic there on setup, inside the 20 ps
-tolerance of ``pclk``, and up to 7.6 ps optimistic on hold, under the 8 ps hold uncertainty. The ``m_axis_tready``
-hold arc read +0.2 ps on run 4 and +5.9 ps in release 1.0, and the cause was not found; the item stays open.
+tolerance of ``pclk``, and up to 7.8 ps optimistic on hold, under the 8 ps hold uncertainty.
 
-Model minus block on the release 1.1 run, smallest to largest over the group's ports (ps):
+Model minus block on the release 1.1 layout with the models of commit 6481c17, smallest to largest over the
+group's ports (ps):
 
 =============  =====  ==============  ==============  ==============  ==============
 Ports          Check  func SS         func FF         shift SS        shift FF
@@ -385,10 +392,10 @@ stream ready   max    +0.3 to +0.3    +0.4 to +0.4    +0.3 to +0.3    +0.4 to +0
 stream ready   min    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1
 output stream  max    +0.3 to +0.4    +0.2 to +0.5    +0.3 to +0.4    +0.2 to +0.5
 output stream  min    -0.1 to +0.0    -0.1 to +0.1    -0.1 to +0.0    -0.1 to +0.1
-output ready   setup  +0.0 to +0.0    +0.3 to +0.3    +0.0 to +0.0    +0.3 to +0.3
-output ready   hold   +5.9 to +5.9    +3.5 to +3.5    +5.9 to +5.9    +3.5 to +3.5
-APB inputs     setup  +4.9 to +18.1   +2.5 to +7.9    +4.9 to +18.1   +2.5 to +7.9
-APB inputs     hold   -7.6 to -1.8    -5.8 to -2.1    -7.6 to -1.8    -5.8 to -2.1
+output ready   setup  -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1    -0.1 to -0.1
+output ready   hold   +0.1 to +0.1    +0.2 to +0.2    +0.1 to +0.1    +0.2 to +0.2
+APB inputs     setup  +4.5 to +18.1   +2.5 to +7.9    +4.5 to +18.1   +2.5 to +7.9
+APB inputs     hold   -7.8 to -2.2    -5.9 to -2.1    -7.8 to -2.2    -5.9 to -2.1
 APB outputs    max    -0.4 to +0.2    -0.0 to +0.2    -0.3 to +0.2    +0.0 to +0.2
 APB outputs    min    -0.4 to +0.0    -0.1 to +0.1    -0.4 to +0.2    -0.1 to +0.1
 resets         setup  +0.1 to +6.5    +0.0 to +5.7    none            none
@@ -410,8 +417,6 @@ Open items and estimates
   270) and the cross-corner range (16.9 ps against 15).
 - The clock tree's insertion delay fell by 80.5 ps at SS and 33.8 ps at FF since release 1.0: a top balanced to
   release 1.0 must re-balance (section "Clocks").
-- The timing models differ from the block's own timing beyond the comparison's tolerance on 4 arcs, all
-  pessimistic (section "Views and how to rebuild them").
 - IR drop passes sign-off's 2.4% on both rails, VSS by 0.01%, and as a share of 0.63 V exceeds it on both (section
   "Static IR drop"). Power and IR are estimates because the SRAM views are typical only and their power is the
   specification's figure.
