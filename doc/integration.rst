@@ -12,7 +12,9 @@ checkout of commit 7b78024 (run record "Release 1.1: the band clock tree, from B
 changed nothing. The figures here come from that release run unless a section says otherwise. The release run,
 ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS on it (see "Open items" for what stays open). Release
 1.1 changed the clock tree alone: the RTL, outline, pins, power grid, scan chains and port budgets are release
-1.0's.
+1.0's. Release 1.1.1 (commit c18dd09) hands off the same layout with timing models written as sign-off times the
+block (section "Views and how to rebuild them"); its release run rebuilt the same DEF and gave the same figures
+(run record "Release 1.1.1: the timing models timed as sign-off times the block").
 
 A top built for release 1.0 must re-balance its clock tree: the block's ``clk`` registers are now clocked
 80.5 ps earlier at SS and 33.8 ps earlier at FF (section "Clocks"), and the timing models carry the new delays.
