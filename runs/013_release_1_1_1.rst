@@ -25,14 +25,15 @@ The difference is there without the derates. The worst path runs from the port t
 two repair buffers to ``_142104_``, an OAI22xp33_ASAP7_75t_L, and into ``u_axis_out.spare_data[25]``. At the
 output of the buffer that drives the OAI22 both timers read the same arrival (97.1 ps). Through the
 OAI22 OpenSTA reads 16.8 ps, the smallest of its conditional arcs from B1 at an input slew of 42.9 ps and
-0.52 fF; the layout tool read 12.3 ps. Its ``report_dcalc`` on that arc says why: "Inputs that switch together:
-delay -5.064, slew -4.930". Two inputs of that gate carry the port's signal, and the layout tool times such inputs
-as switching together by default (``set_joint_inputs 1``), which shortens min delays. OpenSTA, and with it
-sign-off's timing run in OpenROAD, takes them one by one.
+0.52 fF; the layout tool read 12.3 ps. Its delay report on that arc takes 5.1 ps off the delay and 4.9 ps off
+the slew for inputs that switch together. Two inputs of that gate carry the port's signal, and the layout tool
+times such inputs as switching together by default, which shortens min delays. OpenSTA, and with it sign-off's
+timing run in OpenROAD, takes them one by one.
 
-A model written with ``set_joint_inputs 0`` in the same session had the row of the hold table at a clock slew
-of 20 ps move from 183.8 ps to 178.0 ps. The model writer now sources ``tools/model_timing.tcl``, which holds
-that setting, and stops if it is not given (seen once: ``MODEL FAIL: MODEL_TIMING names no file``).
+A model written with the inputs taken one by one (the setting in ``tools/model_timing.tcl``) in the same session
+had the row of the hold table at a clock slew of 20 ps move from 183.8 ps to 178.0 ps. The model writer now
+sources ``tools/model_timing.tcl``, which holds that setting, and stops if it is not given (seen once:
+``MODEL FAIL: MODEL_TIMING names no file``).
 
 The release run
 ---------------
