@@ -28,7 +28,21 @@ FLOORPLAN_INPUTS = $(CONFIG) $(PROJECT_ROOT)/tools/tools.mk $(SDC) \
 	$(addprefix $(PROJECT_ROOT)/flow/,pins.tcl macros.tcl scan_replace.tcl pdn.tcl parasitics.tcl)
 PLACE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,scan_stitch.tcl port_cells.tcl place_repair.tcl)
 CTS_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,cts_finish.tcl clock_classes.tcl clock_top.tcl clock_regions.tcl clock_balance.tcl clock_nets.tcl)
-ROUTE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,clock_trim.tcl clock_nets.tcl)
+ROUTE_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/,clock_trim.tcl clock_nets.tcl clock_classes.tcl clock_balance.tcl global_route_finish.tcl)
+
+# GATE LIBRARIES
+# A clock gate whose enable or test enable is held at 1 (the tie-on region drivers, or shift mode)
+# passes no rising edge in the timer, since a condition on the gate's falling arc disables its default
+# arc. The flow and the project's timing scripts read run-time copies of the register libraries
+# without that condition. Sign-off reads the kit's own.
+GATE_LIBERTY = $(BUILD)/liberty
+open_gates = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIBERTY)/$(notdir $(lib)),$(lib)))
+GATE_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(GATE_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+$(GATE_LIBERTY)/%.lib: $(PLATFORM_LIBS)/%.lib
+	@mkdir -p $(@D)
+	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@.part
+	@if cmp -s $< $@.part; then echo "GATE LIBRARIES FAIL: no clock gate condition removed from $<"; rm -f $@.part; false; fi
+	mv $@.part $@
 
 # Runs the recipe only when the content of the inputs differs from that of the last run
 define when_changed
@@ -55,8 +69,8 @@ $(STAMPS)/synth: FORCE
 	@mkdir -p $(BUILD)/synth
 	$(call when_changed,$(RTL_PATHS) $(SDC) $(SYNTHESIS_SCRIPT),$(call synthesize,$(BUILD)/synth/aspp_head.v,$(BUILD)/synth,$(RTL_PATHS)) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; false; })
 
-$(LAYOUT_STAMPS)/floorplan: $(STAMPS)/synth FORCE
-	$(call when_changed,$< $(FLOORPLAN_INPUTS),mkdir -p $(RESULTS) && rm -f $(RESULTS)/2_floorplan.odb.def && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan && $(ORFS) 2_floorplan.odb.def)
+$(LAYOUT_STAMPS)/floorplan: $(STAMPS)/synth $(GATE_LIBS) FORCE
+	$(call when_changed,$< $(FLOORPLAN_INPUTS) $(GATE_LIBS),mkdir -p $(RESULTS) && rm -f $(RESULTS)/2_floorplan.odb.def && cp $(BUILD)/synth/aspp_head.v $(RESULTS)/1_2_yosys.v && cp $(SDC) $(RESULTS)/1_2_yosys.sdc && $(ORFS) do-1_synth do-floorplan && $(ORFS) 2_floorplan.odb.def)
 
 $(LAYOUT_STAMPS)/place: $(LAYOUT_STAMPS)/floorplan FORCE
 	$(call when_changed,$< $(PLACE_INPUTS),rm -f $(RESULTS)/3_place.odb.def && $(ORFS) do-place && $(ORFS) 3_place.odb.def)
@@ -69,6 +83,35 @@ $(LAYOUT_STAMPS)/route: $(LAYOUT_STAMPS)/cts FORCE
 
 $(LAYOUT_STAMPS)/final: $(LAYOUT_STAMPS)/route FORCE
 	$(call when_changed,$<,$(ORFS) do-finish do-gds)
+
+# CLOCK TRIM
+# Threshold flavours of the region-level clock cells, set on the final layout with sign-off's extraction
+# of it, which a flavour change leaves exact. It runs in a flow variant of its own.
+TRIM_VARIANT = band_trim
+TRIM_RESULTS = $(BUILD)/flow/results/asap7/aspp_head/$(TRIM_VARIANT)
+TRIM_VARS = $(BUILD)/flow/objects/asap7/aspp_head/$(TRIM_VARIANT)/vars.sh
+TRIM_EXTRACTION = $(BUILD)/signoff/$(TRIM_VARIANT)_parasitics
+TRIM_PARASITICS = $(TRIM_EXTRACTION)/parasitics
+TRIM_LOGS = $(BUILD)/flow/logs/asap7/aspp_head/$(TRIM_VARIANT)
+TRIM_INPUT = $(BUILD)/snapshots/$(TRIM_VARIANT)_input
+.PHONY: trim
+trim: $(LAYOUT_STAMPS)/trim
+
+$(TRIM_PARASITICS)/FF.spef: $(LAYOUT_STAMPS)/final
+	rm -rf $(TRIM_INPUT) && mkdir -p $(TRIM_INPUT)
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(TRIM_INPUT)/
+	signoff run $(SIGNOFF_CONFIG) -D results=$(TRIM_INPUT) --only parasitics -j $(SIGNOFF_CORES) --out $(TRIM_EXTRACTION); \
+		for file in $(TRIM_PARASITICS)/SS.spef $(TRIM_PARASITICS)/FF.spef; do \
+			test -s $$file || { echo "CLOCK TRIM FAIL: sign-off wrote no $$file"; exit 1; }; done
+
+$(LAYOUT_STAMPS)/trim: $(LAYOUT_STAMPS)/final $(TRIM_PARASITICS)/FF.spef FORCE
+	$(call when_changed,$< $(PROJECT_ROOT)/flow/clock_flavour.tcl $(PROJECT_ROOT)/flow/clock_nets.tcl $(STAGE_TIMING) $(TRIM_PARASITICS)/SS.spef $(TRIM_PARASITICS)/FF.spef,\
+		rm -rf $(TRIM_RESULTS) && mkdir -p $(TRIM_RESULTS) $(TRIM_LOGS) $(BUILD)/flow/reports/asap7/aspp_head/$(TRIM_VARIANT) && \
+		cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(TRIM_RESULTS)/ && \
+		$(ORFS_COMMAND) FLOW_VARIANT=$(TRIM_VARIANT) vars > /dev/null && \
+		{ bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(TRIM_VARS) && TRIM_PARASITICS=$(TRIM_PARASITICS) STAGE_TIMING=$(STAGE_TIMING) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/clock_flavour.tcl' \
+			> $(TRIM_LOGS)/7_clock_trim.log 2>&1 || { tail -20 $(TRIM_LOGS)/7_clock_trim.log; false; }; } && \
+		$(ORFS_COMMAND) FLOW_VARIANT=$(TRIM_VARIANT) do-gds)
 
 # ECO
 # Hold on the input stream's capture registers, repaired on the final layout with sign-off's own
@@ -83,17 +126,17 @@ eco: $(LAYOUT_STAMPS)/eco
 
 # Sign-off extracts a copy of the final layout, since a run empties the folder that it writes
 ECO_INPUT = $(BUILD)/snapshots/$(ECO_VARIANT)_input
-$(ECO_TIMING)/func/FF/sta.tsv: $(LAYOUT_STAMPS)/final
+$(ECO_TIMING)/func/FF/sta.tsv: $(LAYOUT_STAMPS)/trim
 	rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT)
-	cp $(addprefix $(RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(ECO_INPUT)/
+	cp $(addprefix $(TRIM_RESULTS)/,1_2_yosys.v 6_final.def 6_final.gds 6_final.odb 6_final.sdc) $(ECO_INPUT)/
 	signoff run $(SIGNOFF_CONFIG) -D results=$(ECO_INPUT) --only slack -j $(SIGNOFF_CORES) --out $(ECO_EXTRACTION); \
 		for file in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv; do \
 			test -s $$file || { echo "ECO FAIL: sign-off wrote no $$file"; exit 1; }; done
 
-$(LAYOUT_STAMPS)/eco: $(LAYOUT_STAMPS)/final $(ECO_TIMING)/func/FF/sta.tsv FORCE
+$(LAYOUT_STAMPS)/eco: $(LAYOUT_STAMPS)/trim $(ECO_TIMING)/func/FF/sta.tsv FORCE
 	$(call when_changed,$< $(PROJECT_ROOT)/flow/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef $(ECO_TIMING)/func/SS/sta.tsv $(ECO_TIMING)/func/FF/sta.tsv,\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-		cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(ECO_RESULTS)/ && \
+		cp $(addprefix $(TRIM_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 6_final.odb 6_final.sdc) $(ECO_RESULTS)/ && \
 		$(ORFS_COMMAND) FLOW_VARIANT=$(ECO_VARIANT) vars > /dev/null && \
 		mkdir -p $(BUILD)/flow/logs/asap7/aspp_head/$(ECO_VARIANT) $(BUILD)/flow/reports/asap7/aspp_head/$(ECO_VARIANT) && \
 		bash -c 'cd $(FLOW_HOME) && export FLOW_HOME=$(FLOW_HOME) && . $(ECO_VARS) && ECO_PARASITICS=$(ECO_PARASITICS) ECO_TIMING=$(ECO_TIMING) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(PROJECT_ROOT)/flow/eco.tcl' \
@@ -134,6 +177,38 @@ $(LAYOUT_STAMPS)/power: $(LAYOUT_STAMPS)/eco $(POWER_TIMING)/func/FF/sta.tsv FOR
 			> $(POWER_LOGS)/8_power_recovery.log 2>&1 || { tail -20 $(POWER_LOGS)/8_power_recovery.log; false; }; } && \
 		$(ORFS_COMMAND) FLOW_VARIANT=$(POWER_VARIANT) do-gds)
 
+# CLOCK STAGES
+# Every clk register's clock path, stage by stage, one session for each corner: on sign-off's extraction
+# (SS.spef and FF.spef in CLOCK_STAGES_SPEF) or, with CLOCK_STAGES_SPEF empty, on a placement estimate.
+# The tables of all corners are then set side by side.
+.PHONY: clock-stages
+CLOCK_STAGES_DATABASE ?= $(LAYOUT)/6_final.odb
+CLOCK_STAGES_SPEF ?= $(POWER_PARASITICS)
+CLOCK_STAGES_CORNERS ?= slow fast
+CLOCK_STAGES_OUTPUT ?= $(BUILD)/clock_stages
+CLOCK_STAGES_THREADS = 4
+
+# A corner's old table is removed first, so that the comparison never reads it after a failed run
+clock-stages: $(GATE_LIBS)
+	@mkdir -p $(CLOCK_STAGES_OUTPUT); status=0; tables=; for corner in $(CLOCK_STAGES_CORNERS); do \
+		case $$corner in fast) tag=FF;; *) tag=SS;; esac; \
+		table=$(CLOCK_STAGES_OUTPUT)/clock_stages_$$corner.tsv; \
+		report=$(CLOCK_STAGES_OUTPUT)/clock_stages_$$corner.txt; \
+		rm -f $$table; \
+		env CORNER=$$corner DATABASE=$(CLOCK_STAGES_DATABASE) OUTPUT=$$table SDC=$(SDC) \
+			$(if $(CLOCK_STAGES_SPEF),SPEF=$(CLOCK_STAGES_SPEF)/$$tag.spef,ESTIMATE=placement) \
+			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GATE_LIBERTY=$(GATE_LIBERTY) \
+			$(LAYOUT_TOOL) -threads $(CLOCK_STAGES_THREADS) -exit $(PROJECT_ROOT)/scripts/clock_stages.tcl \
+			> $$report 2>&1 || status=1; \
+		sed -n '/ARRIVAL BY CLASS\|CLOCK-STAGES/,$$p' $$report; \
+		tables="$$tables $$table"; \
+	done; \
+	if [ $(words $(CLOCK_STAGES_CORNERS)) -gt 1 ]; then \
+		python3 $(PROJECT_ROOT)/scripts/clock_stages_compare.py $$tables > $(CLOCK_STAGES_OUTPUT)/clock_stages_compare.txt \
+			|| { cat $(CLOCK_STAGES_OUTPUT)/clock_stages_compare.txt; status=1; }; \
+	fi; \
+	exit $$status
+
 # POWER SOURCES
 bumps: $(LAYOUT_STAMPS)/floorplan
 	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(PROJECT_ROOT)/signoff/bumps.toml $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/bumps.tcl
@@ -156,18 +231,21 @@ clock_parasitics_final_fast = $(POWER_PARASITICS)/FF.spef
 clock_parasitics_final = $(clock_parasitics_final_slow) $(clock_parasitics_final_fast)
 clock_database_cts = $(RESULTS)/4_cts.odb
 clock_parasitics_cts = placement placement
+# The balance's last pass, with its own placement estimate, before global routing
+clock_database_grt = $(RESULTS)/5_1_grt.odb
+clock_parasitics_grt = placement placement
 
 clock_arrivals = $(BUILD)/flow/clock_$(CLOCK_STAGE)_$(1).tsv
 
 # A corner's old arrivals are removed first, so that the comparison never reads them after a failed run
-clock-report:
+clock-report: $(GATE_LIBS)
 	@mkdir -p $(BUILD)/flow; status=0; set -- $(clock_parasitics_$(CLOCK_STAGE)); for corner in slow fast; do \
 		report=$(BUILD)/flow/clock_$(CLOCK_STAGE)_$$corner.txt; \
 		arrivals=$(call clock_arrivals,$$corner); \
 		rm -f $$arrivals; \
 		CORNER=$$corner DATABASE=$(clock_database_$(CLOCK_STAGE)) PARASITICS=$$1 ARRIVALS=$$arrivals \
 			SDC=$(SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PARASITICS_TCL=$(PROJECT_ROOT)/flow/parasitics.tcl \
-			$(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $$report 2>&1 || status=1; \
+			GATE_LIBERTY=$(GATE_LIBERTY) $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/clock_report.tcl > $$report 2>&1 || status=1; \
 		sed -n '/INSERTION DELAY\|CLOCK-REPORT/,$$p' $$report; shift; \
 	done; \
 	python3 $(PROJECT_ROOT)/scripts/clock_compare.py $(call clock_arrivals,slow) $(call clock_arrivals,fast) || status=1; \
@@ -210,13 +288,63 @@ port-slack:
 	python3 $(PROJECT_ROOT)/scripts/port_slack.py $(PORT_SLACK_RUN)
 
 # HOLD DELAY CELLS
-# Hold repair's delay cells and the ECO's, counted by the endpoint that they delay
+# Hold repair's delay cells and the ECO's, counted by the endpoint that they delay and by the class of
+# the path that they sit on, with sign-off's hold slack at FF at those endpoints
 HOLD_CELLS_DATABASE = $(LAYOUT)/6_final.odb
 # Release 1.2 holds the flow's and the ECO's together to release 1.1's count
 HOLD_CELLS_LIMIT = 1946
+HOLD = $(BUILD)/hold
+HOLD_SIGNOFF = $(HOLD)/signoff.tsv
+HOLD_CELLS_CLASSES = $(HOLD)/endpoint_classes.tsv
 .PHONY: hold-cells
-hold-cells:
-	DATABASE=$(HOLD_CELLS_DATABASE) LIMIT=$(HOLD_CELLS_LIMIT) $(LAYOUT_TOOL) -exit $(PROJECT_ROOT)/scripts/hold_cells.tcl
+hold-cells: $(HOLD_SIGNOFF)
+	DATABASE=$(HOLD_CELLS_DATABASE) LIMIT=$(HOLD_CELLS_LIMIT) TIMING=$(HOLD_SIGNOFF) OUTPUT=$(HOLD_CELLS_CLASSES) \
+		$(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/hold_cells.tcl
+
+# The comparison takes the classes without the count limit, which hold-cells holds
+$(HOLD_CELLS_CLASSES): $(HOLD_SIGNOFF) $(PROJECT_ROOT)/scripts/hold_cells.tcl
+	DATABASE=$(HOLD_CELLS_DATABASE) TIMING=$(HOLD_SIGNOFF) OUTPUT=$@.part \
+		$(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/hold_cells.tcl > $(HOLD)/hold_cells.log 2>&1 \
+		|| { grep FAIL $(HOLD)/hold_cells.log; rm -f $@.part; false; }
+	mv $@.part $@
+
+# HOLD ESTIMATE
+# Worst hold slack at FF of every register and SRAM data pin: on the judged layout with sign-off's
+# extraction, which the power recovery leaves valid, and on the databases of the two repairing steps
+# with the estimate that each of them repaired by
+hold_estimate = mkdir -p $(HOLD) && DATABASE=$(1) PARASITICS=$(2) OUTPUT=$(3).part SDC=$(SDC) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 GATE_LIBERTY=$(GATE_LIBERTY) PARASITICS_TCL=$(PROJECT_ROOT)/flow/parasitics.tcl \
+	$(LAYOUT_TOOL) -threads 4 -exit $(PROJECT_ROOT)/scripts/hold_estimate.tcl > $(3:.tsv=.log) 2>&1 \
+	|| { tail -5 $(3:.tsv=.log); rm -f $(3).part; false; }; mv $(3).part $(3)
+HOLD_ESTIMATE_INPUTS = $(PROJECT_ROOT)/scripts/hold_estimate.tcl $(SDC) $(GATE_LIBS)
+
+$(HOLD_SIGNOFF): $(HOLD_CELLS_DATABASE) $(POWER_PARASITICS)/FF.spef $(HOLD_ESTIMATE_INPUTS)
+	$(call hold_estimate,$(HOLD_CELLS_DATABASE),$(POWER_PARASITICS)/FF.spef,$@)
+
+$(HOLD)/cts.tsv: $(RESULTS)/4_cts.odb $(HOLD_ESTIMATE_INPUTS)
+	$(call hold_estimate,$<,placement,$@)
+
+$(HOLD)/global_route.tsv: $(RESULTS)/5_1_grt.odb $(HOLD_ESTIMATE_INPUTS)
+	$(call hold_estimate,$<,global_route,$@)
+
+# Estimate minus sign-off by path class, for the tree step's and the global route's repair
+HOLD_COMPARE_STEPS = cts global_route
+.PHONY: hold-compare
+hold-compare: $(HOLD_CELLS_CLASSES) $(foreach step,$(HOLD_COMPARE_STEPS),$(HOLD)/$(step).tsv)
+	@status=0; for step in $(HOLD_COMPARE_STEPS); do \
+		python3 $(PROJECT_ROOT)/scripts/hold_compare.py $(HOLD_CELLS_CLASSES) $(HOLD)/$$step.tsv $(HOLD_SIGNOFF) || status=1; \
+	done; exit $$status
+
+# SETUP SLACK HISTOGRAM
+# Setup slack at SS in the functional mode before and after the power recovery: sign-off's timing of
+# the ECO's layout, which the recovery starts from, and make signoff's timing of the judged layout
+SLACK_HISTOGRAM_BEFORE = $(POWER_TIMING)
+SLACK_HISTOGRAM_AFTER = $(BUILD)/signoff/aspp_head/timing
+.PHONY: slack-histogram
+slack-histogram:
+	@status=0; for timing in $(SLACK_HISTOGRAM_BEFORE) $(SLACK_HISTOGRAM_AFTER); do \
+		python3 $(PROJECT_ROOT)/scripts/slack_histogram.py $$timing || status=1; echo; \
+	done; exit $$status
 
 # PICTURES
 # The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement
@@ -398,7 +526,8 @@ scan-shift:
 # of the typical corner at which sign-off computes the drop, and the scale marks the specification's
 # limit at the workload's power.
 IR_MAPS_INPUT = $(BUILD)/signoff/aspp_head/ir
-IR_MAPS_RUN = $(IR_MAPS_INPUT)
+# The pictures name the run by the commit that it was made from, never by a folder of the build
+IR_MAPS_RUN = make signoff of commit $(shell git -C $(PROJECT_ROOT) describe --always --dirty --abbrev=7 2>/dev/null || echo unknown)
 IR_MAPS_SUPPLY = 0.70
 IR_MAPS_FACTOR = 1.25
 IR_MAPS = $(BUILD)/ir_maps
@@ -438,11 +567,9 @@ VIEW_JOBS = 4
 VIEW_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 STA = sta
 PYTHON_EXE ?= python3
-VIEW_LIBERTY = $(VIEWS)/liberty
-view_open_gates = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(VIEW_LIBERTY)/$(notdir $(lib)),$(lib)))
-view_libs_SS = $(call view_open_gates,$(CELL_LIBS)) $(SRAM_LIBS)
-view_libs_FF = $(call view_open_gates,$(subst _SS_,_FF_,$(CELL_LIBS))) $(SRAM_LIBS)
-VIEW_GATE_LIBS = $(filter $(VIEW_LIBERTY)/%,$(view_libs_SS) $(view_libs_FF))
+view_libs_SS = $(call open_gates,$(CELL_LIBS)) $(SRAM_LIBS)
+view_libs_FF = $(call open_gates,$(subst _SS_,_FF_,$(CELL_LIBS))) $(SRAM_LIBS)
+VIEW_GATE_LIBS = $(GATE_LIBS)
 view_mode = $(word 1,$(subst _, ,$*))
 view_corner = $(word 2,$(subst _, ,$*))
 VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
@@ -472,14 +599,6 @@ views:
 view-files: $(VIEWS)/aspp_head.gds $(VIEWS)/logs/read_lef.log $(VIEWS)/logs/read_gds.log \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS)/aspp_head.$(mode).sdc $(VIEWS)/logs/read_sdc_$(mode).log) \
 	$(foreach pair,$(VIEW_PAIRS),$(VIEWS)/aspp_head_$(pair).lib) $(VIEW_GATE_LIBS) $(VIEWS)/port_arcs.rst
-
-# A clock gate whose test enable is held at 1, as in shift mode, passes no rising edge in the timer,
-# since a condition on the gate's falling arc disables its default arc. The sessions read run-time
-# copies of the register libraries without that condition.
-$(VIEW_LIBERTY)/%.lib: $(PLATFORM_LIBS)/%.lib
-	@mkdir -p $(@D)
-	perl -0pe 's/(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";/$$1/g' $< > $@
-	@if cmp -s $< $@; then echo "VIEWS FAIL: no clock gate condition removed from $<"; rm -f $@; false; fi
 
 $(VIEWS)/aspp_head.gds:
 	cp $(view_layout)/6_final.gds $@

@@ -3,99 +3,129 @@ source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 
 # REGION BALANCE
 # The tree builder balances each region's subtree on its own, so regions end at different times. Each
-# region-level cell is sized, or gets a delay buffer in front, until its registers' mean arrival at the
-# slow corner comes within a tolerance of the target. The capture registers' driver is set a
-# stated offset ahead of the target.
-set tolerance 3.0
-
-# In the tree step's own session the gated classes read about 3 ps later against the free registers
-# than sign-off finds (band tree runs), so they aim that much later. With the eight gated classes of
-# release 1.2 the gated registers also run about 9 ps ahead of the free ones at FF, against level at
-# SS, and set the FF skew, so they aim 6 ps more (runs G1 to G9).
-set gated_lag 9.0
-# The capture registers lie at the west edge, at the end of a long wire, and keep less of their lead
-# at FF than at SS. At 20 ps they came 4.6 ps ahead of the FF mean, and 252 of them under 5 ps of hold.
-set capture_offset 34.0
-# The mean insertion delay may reach 275 ps, so the target sits nearer the latest free region
+# region-level cell takes the size and threshold flavour, and if need be the delay buffers in front,
+# that bring its registers' mean arrival nearest the target at the slow and the fast corner together.
+# Flavours scale unlike sizes between the corners, so the two knobs set the cross-corner shift as
+# well as the delay. No class is set late at one corner to make up for a lead at the other.
+set tolerance 2.0
+# The slow target sits this far below the latest region at its fastest, which trades a few ps of skew
+# for the mean insertion delay, and never above the mean's aim. Sign-off's mean, taken midway between
+# the early and late arrivals, came to 259.4 ps where this session aimed at 268 ps (run C3). A later
+# tree leaves the SRAMs room for their 40 ps lead.
 set late_allowance 10.0
-set buffer_variants {}
-foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
-    lappend buffer_variants ${size}_ASAP7_75t_SL
-}
-set gate_variants {}
-foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
-    lappend gate_variants ${size}_ASAP7_75t_SL
-}
-set delay_variants {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set mean_aim 280.0
+# The stream's capture registers lead the mean. Release 1.2 held +11.7 ps of stream hold at FF with a
+# lead of 14.0 ps there, so 10 ps at FF leaves about 5 ps over the 5 ps target. Built from stages like
+# the mean path's, which keep about 0.7 of their slow delay at FF, the lead is 14 ps at SS.
+set capture_lead_slow 14.0
+set capture_lead_fast 10.0
 
-set region_cells {}
+set flavours {SL L R}
+set ::buffer_variants {}
+set ::gate_variants {}
+set delay_variants {}
+foreach flavour $flavours {
+    foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
+        lappend ::buffer_variants ${size}_ASAP7_75t_$flavour
+    }
+    foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
+        lappend ::gate_variants ${size}_ASAP7_75t_$flavour
+    }
+    foreach size {BUFx2 BUFx3 BUFx4} {
+        lappend delay_variants ${size}_ASAP7_75t_$flavour
+    }
+}
+
+# REGION CELLS
+set ::region_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^clock_(region|array)_(\d+|capture)$} $name]} {
-        lappend region_cells $inst
+        lappend ::region_cells $inst
         continue
     }
     foreach original [dict values $::region_gates] {
         if {$name eq $original || [string match ${original}_clone_* $name]} {
-            lappend region_cells $inst
+            lappend ::region_cells $inst
         }
     }
 }
-foreach inst $region_cells {
+foreach inst $::region_cells {
     $inst setDoNotTouch 0
 }
-set samples [dict create]
-set all_pins {}
-foreach inst $region_cells {
+set ::samples [dict create]
+set ::weights [dict create]
+foreach inst $::region_cells {
     set pins [sink_pins $inst]
-    set sample [lmap {pin skip1 skip2 skip3} $pins { set pin }]
-    dict set samples [$inst getName] $sample
-    lappend all_pins {*}$sample
+    dict set ::weights [$inst getName] [llength $pins]
+    dict set ::samples [$inst getName] [lmap {pin skip1 skip2 skip3} $pins { set pin }]
 }
 
-set means [dict create]
-foreach inst $region_cells {
-    dict set means [$inst getName] [mean_arrival [dict get $samples [$inst getName]]]
+proc variants_of {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? $::gate_variants : $::buffer_variants}
 }
-dict for {name mean} $means {
-    puts [format "Region balance: %s %.1f ps, %d registers sampled" $name $mean [llength [dict get $samples $name]]]
-}
-# The region drivers of the free registers are first made as fast as they go. The target lies a set
-# allowance below the latest of them, which trades a few ps of skew for the mean insertion delay; the
-# gated classes hang higher and can be slowed to it.
-set fastest [tcl::mathfunc::min {*}[dict values $means]]
-set free_means {}
-foreach inst $region_cells {
-    if {![regexp {^clock_region_\d+$} [$inst getName]]} continue
-    set_best $inst $buffer_variants $fastest [dict get $samples [$inst getName]]
-    lappend free_means [mean_arrival [dict get $samples [$inst getName]]]
-}
-set target [expr {[tcl::mathfunc::max {*}$free_means] - $late_allowance}]
-puts [format "Region balance: region means %.1f to %.1f ps before, target %.1f ps (late, slow corner)" \
-          [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target]
 
+proc report_means {label} {
+    set slow_means {}
+    set fast_means {}
+    foreach inst $::region_cells {
+        lassign [mean_arrivals [dict get $::samples [$inst getName]]] slow fast
+        lappend slow_means $slow
+        lappend fast_means $fast
+    }
+    puts [format "Region balance: %s, means %.1f to %.1f ps at the slow corner, %.1f to %.1f ps at the fast" $label \
+              [tcl::mathfunc::min {*}$slow_means] [tcl::mathfunc::max {*}$slow_means] \
+              [tcl::mathfunc::min {*}$fast_means] [tcl::mathfunc::max {*}$fast_means]]
+}
+report_means "before"
+
+# SLOW TARGET
+# Every region cell is first made as fast as it goes
+set fastest_means {}
+foreach inst $::region_cells {
+    set_best_pair $inst [variants_of $inst] 0.0 0.0 [dict get $::samples [$inst getName]] 1.0 0.0
+    lassign [mean_arrivals [dict get $::samples [$inst getName]]] slow fast
+    puts [format "Region balance: %s at its fastest %.1f ps slow, %.1f ps fast" [$inst getName] $slow $fast]
+    if {[$inst getName] ne "clock_region_capture"} {
+        lappend fastest_means $slow
+    }
+}
+set slow_target [expr {min([tcl::mathfunc::max {*}$fastest_means] - $late_allowance, $mean_aim)}]
+
+# FAST TARGET
+# The fast target is the register-weighted mean of the fast arrivals once every region is at the
+# slow target
+set total 0.0
+set count 0
+foreach inst $::region_cells {
+    set name [$inst getName]
+    if {$name eq "clock_region_capture"} continue
+    set_best_pair $inst [variants_of $inst] $slow_target 0.0 [dict get $::samples $name] 1.0 0.0
+    set total [expr {$total + [dict get $::weights $name] * [lindex [mean_arrivals [dict get $::samples $name]] 1]}]
+    incr count [dict get $::weights $name]
+}
+set fast_target [expr {$total / $count}]
+puts [format "Region balance: targets %.1f ps at the slow corner, %.1f ps at the fast" $slow_target $fast_target]
+
+# BOTH CORNERS
 # Cells on one net load each other's driver, so a second pass takes up what the first moved
 set delays 0
 set first_delay [llength [lmap inst [$block getInsts] { expr {[string match clock_balance_* [$inst getName]] ? 1 : [continue]} }]]
 for {set pass 1} {$pass <= 2} {incr pass} {
-    foreach inst $region_cells {
+    foreach inst $::region_cells {
         set name [$inst getName]
-        set pins [dict get $samples $name]
-        set variants [expr {[string match ICG* [[$inst getMaster] getName]] ? $gate_variants : $buffer_variants}]
-        # The gated classes' drivers skip the weakest size, whose delay moves most between the corners
-        if {![regexp {^clock_region_} $name]} {
-            set variants [lrange $variants 1 end]
-        }
+        set pins [dict get $::samples $name]
+        set variants [variants_of $inst]
         if {$name eq "clock_region_capture"} {
-            set aim [expr {$target - $capture_offset}]
-        } elseif {[regexp {^clock_region_} $name]} {
-            set aim $target
+            set slow_aim [expr {$slow_target - $capture_lead_slow}]
+            set fast_aim [expr {$fast_target - $capture_lead_fast}]
         } else {
-            set aim [expr {$target + $gated_lag}]
+            set slow_aim $slow_target
+            set fast_aim $fast_target
         }
-        set error [set_best $inst $variants $aim $pins]
+        lassign [set_best_pair $inst $variants $slow_aim $fast_aim $pins] slow_error fast_error
         set chain 0
-        while {$error < -$tolerance && $chain < 3} {
+        while {$balance_delays && $slow_error < -$tolerance && $fast_error < -$tolerance && $chain < 3} {
             incr chain
             set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
             lassign [$inst getLocation] x y
@@ -114,15 +144,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             [$delay findITerm Y] connect $delay_net
             $feed setDoNotTouch $kept
             incr delays
-            set error [set_best $delay $delay_variants $aim $pins]
-            set error [set_best $inst $variants $aim $pins]
+            set_best_pair $delay $delay_variants $slow_aim $fast_aim $pins
+            lassign [set_best_pair $inst $variants $slow_aim $fast_aim $pins] slow_error fast_error
         }
         if {$pass == 2} {
-            puts [format "Region balance: %s %s %+.1f ps from the target" $name [[$inst getMaster] getName] $error]
+            puts [format "Region balance: %s %s %+.1f ps slow, %+.1f ps fast from the target, %d registers" $name \
+                      [[$inst getMaster] getName] $slow_error $fast_error [dict get $::weights $name]]
         }
     }
 }
 puts "Region balance: $delays delay buffers"
+report_means "after"
 foreach inst [$block getInsts] {
     if {[regexp {^clock_(region|array|balance)_} [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -98,10 +98,47 @@ foreach leaf $leaves {
 dict for {class count} $::clone_count {
     puts "Clock gate clones: $count of the $class gate"
 }
+
+# TIE-ON GATES
+# The free and capture registers' region drivers become gates of the clones' kind with the enable tied
+# on and the test enable kept. The timer passes a rising edge through such a gate only with the
+# libraries' run-time copies, whose falling arc carries no condition.
+set test_enable [[[$block findInst [lindex [dict values $::region_gates] 0]] findITerm SE] getNet]
+set tie_on 0
+foreach driver [$block getInsts] {
+    set name [$driver getName]
+    if {![regexp {^clock_region_(\d+|capture)$} $name]} continue
+    set input_net [[$driver findITerm A] getNet]
+    set output_net [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] x y
+    set kept [$input_net isDoNotTouch]
+    $input_net setDoNotTouch 0
+    $driver setDoNotTouch 0
+    odb::dbInst_destroy $driver
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL] $name]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $input_net
+    [$gate findITerm GCLK] connect $output_net
+    [$gate findITerm SE] connect $test_enable
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_SL] ${name}_tie]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_tie_net]
+    [$tie findITerm H] connect $tie_net
+    [$gate findITerm ENA] connect $tie_net
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    $input_net setDoNotTouch $kept
+    incr tie_on
+}
+puts "Clock gates: $tie_on region drivers tied on"
 global_connect
 detailed_placement
 
 # REGION BALANCE
+# Sizes and flavours only: delay buffers wait for the pass after the SRAM trim, in a fresh session
+set balance_delays 0
 source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
 
 # The balanced tree is kept from timing repair, which would otherwise size its cells for area

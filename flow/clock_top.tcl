@@ -33,6 +33,19 @@ proc location {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
 }
 
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver."
+}
+
+proc loads {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
 proc centre {items} {
     set count [llength $items]
     set x [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / $count}]
@@ -141,8 +154,9 @@ proc top_tree {items depth} {
 set tree [top_tree $band_items $region_depth]
 
 # NON-DEFAULT RULE
-# The top's nets are routed at double width and spacing on M6 and M7
-create_ndr -name clock_top -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The top's nets are routed at double spacing on M6 and M7. The router wrote a double-width rule at the
+# least width, so no width is asked for that the estimates would then count.
+create_ndr -name clock_top -spacing {M6:M7 *2}
 set ::top_nets {}
 
 # TRUNK
@@ -225,9 +239,11 @@ proc build {node level index parent_net} {
 build $tree 0 0 $trunk_net
 puts "Clock top: [llength $::top_nets] nets, [llength $::region_drivers] region drivers"
 
-# GATED BRANCHES
-# A gate clone takes longer than a buffer, so the drivers of the gated classes hang one level higher,
-# on branches of their own from the root drivers, which stand beside the level-2 nodes
+# BRANCHES
+# Every region-level cell is a clock gate: a clone on gated paths, a gate with its enable tied on for
+# the free and capture registers. A gate takes longer than a buffer, so they all hang one level higher
+# than the level-2 nodes, on branches from the root drivers beside them. Gated and free registers then
+# share parent, upper path and cell kind, and shrink alike from the slow corner to the fast one.
 set gated_branches {}
 foreach net $::top_nets {
     if {![regexp {^clock_top_2_(\d+)_net$} [$net getName] -> index]} continue
@@ -258,6 +274,13 @@ proc nearest_branch {x y} {
     [$best findITerm Y] getNet
 }
 set ::gated_branches_list $gated_branches
+for {set region 0} {$region < $region_count} {incr region} {
+    set driver [lindex $::region_drivers $region]
+    lassign [location $driver] x y
+    set input [$driver findITerm A]
+    $input disconnect
+    $input connect [nearest_branch $x $y]
+}
 
 # REGION SINKS
 # Free registers hang on the region driver. The depthwise, upsampler and array registers of a region
@@ -353,24 +376,12 @@ set ::env(CLOCK_GATED_DRIVERS) $gated_drivers
 puts "Clock gates: [expr {[llength $gated_drivers] / 2}] drivers of gated classes beside the region drivers"
 
 # CAPTURE REGISTERS
-# The input stream's capture registers get a region driver of their own, beside the others, whose
-# lighter subtree clocks them ahead of the mean
+# The input stream's capture registers get a region driver of their own on the nearest branch, a gate
+# like the others, whose lighter subtree clocks them ahead of the mean. Fed from the root net above the
+# branch, its long wire to the west edge delayed every region below that root (run C10).
 set capture_items [dict get $sinks capture]
 lassign [centre $capture_items] capture_x capture_y
-set nearest ""
-set nearest_distance inf
-foreach net $::top_nets {
-    if {![regexp {^clock_top_2_} [$net getName]]} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        lassign [location [$iterm getInst]] x y
-        set distance [expr {abs($x - $capture_x) + abs($y - $capture_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest [[[$iterm getInst] findITerm A] getNet]
-            set nearest_distance $distance
-        }
-    }
-}
+set nearest [nearest_branch $capture_x $capture_y]
 set capture_driver [new_cell $::region_cell clock_region_capture $capture_x $capture_y]
 [$capture_driver findITerm A] connect $nearest
 set capture_net [new_net clock_region_capture]
@@ -381,21 +392,34 @@ puts "Capture registers: [llength $capture_items] on [$capture_driver getName], 
 
 # SRAM TAPS
 # Every SRAM gate has a tap of its own on the nearest of four SRAM branches, one beside each level-2
-# node but fed a level higher, from the root drivers, so that the SRAM is clocked about a stage ahead
-# of the registers that feed it. The taps drive the long way to the gate, which moves next to its
-# SRAM's clock pin and is sized up for the pin's 25 fF. A branch's taps stand in two rows across it,
-# those of the north SRAMs above and those of the south SRAMs below, in the order of their pins, 10 um
-# apart and 8 um off the node: taps beside their branch stood seven together in run B3, and their
-# current made the worst VSS drop (2.52%).
+# node. The branches hang on two SRAM roots beside the root drivers, on the trunk's net, so that the
+# SRAM is clocked ahead of the registers that feed it, and a tap lifted onto a root loads no register's
+# path. Fed from the root drivers as before, ten to fifteen SRAMs needed their taps on the root nets,
+# which delayed the regions below them by up to 40 ps (runs C6 and C10). The taps drive the long way to
+# the gate, which moves next to its SRAM's clock pin and is sized up for the pin's 25 fF. A branch's
+# taps stand in two rows across it, those of the north SRAMs above and those of the south SRAMs below,
+# in the order of their pins, 10 um apart and 8 um off the node: taps beside their branch stood seven
+# together in run B3, and their current made the worst VSS drop (2.52%).
 set sram_cell BUFx12f_ASAP7_75t_SL
 set tap_pitch 10.0
 set tap_row 8.0
 set level_one {}
+set sram_root_nets {}
+foreach side {0 1} {
+    lassign [location [$block findInst clock_top_0_$side]] root_x root_y
+    set sram_root [new_cell $::top_cell clock_sram_root_$side $root_x [expr {$root_y + 2.0}]]
+    [$sram_root findITerm A] connect $trunk_net
+    set sram_root_net [new_net clock_sram_root_$side]
+    [$sram_root findITerm Y] connect $sram_root_net
+    lappend ::top_nets $sram_root_net
+    lappend sram_root_nets $sram_root_net
+    lappend gated_branches $sram_root
+}
 foreach index {0 1 2 3} {
     set node [$block findInst clock_top_2_$index]
     lassign [location $node] x y
     set branch [new_cell $::branch_cell clock_sram_branch_$index $x [expr {$y + 2.0}]]
-    [$branch findITerm A] connect [[[$block findInst clock_top_1_[expr {$index / 2}]] findITerm A] getNet]
+    [$branch findITerm A] connect [lindex $sram_root_nets [expr {$index / 2}]]
     set branch_net [new_net clock_sram_branch_$index]
     [$branch findITerm Y] connect $branch_net
     lappend ::top_nets $branch_net
@@ -446,6 +470,23 @@ dict for {row members} $rows {
 }
 foreach net $level_one {
     puts "SRAM taps: [llength [lmap iterm [$net getITerms] { expr {[string match clock_sram_tap_* [[$iterm getInst] getName]] ? 1 : [continue]} }]] on [$net getName]"
+}
+
+# UNUSED NODES
+# The level-1 and level-2 nodes of the halving are left without loads once the region drivers hang on
+# the branches
+foreach level {2 1} {
+    foreach net $::top_nets {
+        if {![regexp "^clock_top_${level}_\\d+_net\$" [$net getName]]} continue
+        if {[llength [loads $net]]} {
+            error "[$net getName] still drives [llength [loads $net]] pins."
+        }
+        set node [[net_driver $net] getInst]
+        odb::dbInst_destroy $node
+        set index [lsearch -exact $::top_nets $net]
+        set ::top_nets [lreplace $::top_nets $index $index]
+        odb::dbNet_destroy $net
+    }
 }
 
 # RULES AND LAYERS

@@ -5,13 +5,23 @@ source $::env(CONSTRAINTS_SDC)
 
 source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 
+# REGION BALANCE AGAIN
+# The tree step's own session misjudged the classes by a few ps against sign-off, where a fresh session
+# agreed, so the balance runs again here. It runs ahead of the SRAM trim, whose targets follow the
+# registers, since a tap lifted by the trim loads only an SRAM root, on no register's path.
+source $::env(PROJECT_ROOT)/flow/clock_classes.tcl
+set balance_delays 1
+source $::env(PROJECT_ROOT)/flow/clock_balance.tcl
+
 # SRAM CLOCKS
 # Each SRAM's tap and gate are sized, and delay stages go between them, until the SRAM is clocked the
 # wanted offset ahead of the registers that feed it. This runs in a session of its own after the tree
 # step, whose estimates match sign-off's extraction: within the tree step's session, the estimates of
 # the SRAM paths read about 20 ps faster against the registers than sign-off then found (band tree
-# runs). Arrivals are the late ones at the slow corner, so the offset is 1.05 times the nominal 40 ps.
-set sram_offset 42.0
+# runs). Arrivals are the late ones at the slow corner, so the offset is 1.05 times the nominal 40 ps,
+# and 6 ps more, since sign-off's extraction read the SRAMs 6 to 10 ps less ahead than this session
+# did (run C7).
+set sram_offset 48.0
 set sram_tolerance 5.0
 set tap_variants {}
 foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
@@ -64,9 +74,10 @@ foreach sram [$block getInsts] {
     set error [set_best $tap $tap_variants $target [list $sram_pin]]
     set error [set_best $gate $gate_variants $target [list $sram_pin]]
 
-    # An SRAM that stays well late takes its tap one level up, onto the root driver that feeds its
+    # An SRAM that stays well late takes its tap one level up, onto the SRAM root that feeds its
     # branch, as a small cell that loads the root little, and is then trimmed back by stages. The tap
-    # moves next to the branch, where the root's wire already runs.
+    # moves next to the branch, where the root's wire already runs. A second lift, onto the trunk's net,
+    # took eleven taps there and delayed every register by about 15 ps (run C9), so none goes higher.
     set lifted 0
     if {$error > $lift_threshold} {
         set tap_input [$tap findITerm A]
@@ -81,7 +92,7 @@ foreach sram [$block getInsts] {
         $tap setLocation {*}[$branch getLocation]
         $feed setDoNotTouch $kept
         $branch_net setDoNotTouch $kept
-        set lifted 1
+        incr lifted
         incr lifts
         set error [set_best $tap $lifted_variants $target [list $sram_pin]]
         set error [set_best $gate $gate_variants $target [list $sram_pin]]
@@ -123,4 +134,24 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
+
+# HOLD AIMS
+# Global routing's repair pads hold to its own estimate, which read release 1.2's hold higher than
+# sign-off's extraction did by up to 13 ps at the capture registers, 1 ps at the SRAM inputs and about
+# 5 ps elsewhere (95th percentiles). Each class aims at sign-off's 5 ps plus its difference: the flow's
+# hold margin of 10 ps serves the registers, and the capture registers' and SRAMs' clock pins get a
+# hold uncertainty of their own, 8 ps more and 4 ps less than the constraints' 8 ps. The repair's
+# hook afterwards takes these off again.
+source $::env(CONSTRAINTS_SDC)
+set ::aim_pins [dict create]
+dict set ::aim_pins capture [sink_pins [$block findInst clock_region_capture]]
+dict set ::aim_pins sram [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+dict for {class pins} $::aim_pins {
+    if {![llength $pins]} {
+        error "No $class clock pins for the hold aims."
+    }
+}
+set_clock_uncertainty -hold 16 [dict get $::aim_pins capture]
+set_clock_uncertainty -hold 4 [dict get $::aim_pins sram]
+puts "Hold aims: [llength [dict get $::aim_pins capture]] capture registers at 18 ps, [llength [dict get $::aim_pins sram]] SRAMs at 6 ps, the rest at 10 ps"
 estimate_parasitics -placement

@@ -15,8 +15,13 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# The timer passes no rising edge through a clock gate whose enable is tied on, since a condition on
+# the gate's falling arc then disables its default arc. Timing reads run-time copies of the register
+# libraries without that condition, which the Makefile writes.
+export GATE_LIBERTY = $(PROJECT_ROOT)/build/liberty
+open_gates = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(GATE_LIBERTY)/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call open_gates,$(WC_NLDM_LIB_FILES)) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(call open_gates,$(BC_NLDM_LIB_FILES)) $(MACRO_LIBS)
 export LIB_FILES += $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 
@@ -47,9 +52,10 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_top.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_regions.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/clock_trim.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 20
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # ROUTING

@@ -96,10 +96,12 @@ puts "Scan chains: $relinked links taken leaf by leaf."
 # TIMING REPAIR
 # The SDC is read again, so that the port budgets' reference register is picked on the tree as it now
 # stands. Picked before the SRAM gates moved, it had drifted 22 ps from the mean at FF by the end of
-# run 8, and the flow padded the stream inputs for hold that much too far.
+# run 8, and the flow padded the stream inputs for hold that much too far. Hold waits for global
+# routing, whose estimate came nearer sign-off's extraction: placement estimates read hold 7 ps low on
+# average (release 1.2), and the cells that they added were never taken out again.
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,6 +10,9 @@ source $::env(CONSTRAINTS_SDC)
 # repair changes are estimated again from their global routes.
 read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
 read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+foreach file [list $::env(ECO_PARASITICS)/SS.spef $::env(ECO_PARASITICS)/FF.spef $::env(ECO_TIMING)/func/FF/sta.tsv] {
+    puts "ECO input: $file, [clock format [file mtime $file] -format {%Y-%m-%d %H:%M:%S}]"
+}
 puts "Before the ECO:"
 report_worst_slack -max
 report_worst_slack -min

@@ -100,10 +100,10 @@ set setup_difference [difference $signoff_setup $setup_target $window max]
 set hold_difference [difference $signoff_hold $hold_target $window min]
 
 # FLOORS
-# No later step repairs what this stage leaves short, so it keeps the margin that the flow's hold
-# repair aimed at
+# Each floor is sign-off's target plus the largest amount by which this session reads above sign-off,
+# the rule by which the flow's hold repair aims too
 set setup_floor [expr {$setup_target + $setup_difference}]
-set hold_floor [expr {max($hold_target + $hold_difference, $::env(HOLD_SLACK_MARGIN))}]
+set hold_floor [expr {$hold_target + $hold_difference}]
 # RVT cells keep this much more setup slack, since their delay grows faster with a sagging supply
 set rvt_reserve 20.0
 puts [format "Power recovery: floors %.1f ps of setup, %.1f ps of hold" $setup_floor $hold_floor]

@@ -14,11 +14,16 @@ if {![dict exists $tags $corner]} {
 }
 set tag [dict get $tags $corner]
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
+# Register libraries are read from the copies that pass a rising edge through a tied-on clock gate
+if {![info exists ::env(GATE_LIBERTY)] || ![file isdirectory $::env(GATE_LIBERTY)]} {
+    puts "CLOCK-REPORT FAIL: GATE_LIBERTY, the folder of the register libraries' copies, is not given"
+    exit 1
+}
 foreach vt {LVT RVT SLVT} {
     foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
         read_liberty $library_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version.lib.gz
     }
-    read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    read_liberty $::env(GATE_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
 }
 foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_64x256} {
     read_liberty $library_dir/$macro.lib
@@ -63,6 +68,20 @@ proc is_register {cell} {
     global block_masters
     set master [get_property $cell ref_name]
     expr {$master ni $block_masters && ![string match ICG* $master]}
+}
+
+# A clock gate whose enable a tie cell holds on gates nothing
+proc tied_on {inst} {
+    set enable [$inst findITerm ENA]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$enable getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Clock arrival at a pin, midway between its early and late rising edges, in ps
@@ -212,7 +231,7 @@ foreach clock {clk pclk} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         dict set output_of $name $output
-                        lappend next [list [$output getNet] $name [expr {$gated || [string match ICG* $master]}]]
+                        lappend next [list [$output getNet] $name [expr {$gated || ([string match ICG* $master] && ![tied_on $inst])}]]
                     }
                 }
             }

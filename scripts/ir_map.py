@@ -357,7 +357,7 @@ def draw_map(net, nodes, analysis_volts, bumps, feeds, args, scale_mv, path):
     x += 20 + text_width(label, 1) + 24
     canvas.box(x, legend_y, x + 14, legend_y + 14, NO_DATA)
     canvas.text(x + 20, legend_y + 4, 'no node (a square in an SRAM is its one node)', scale=1)
-    canvas.text(MARGIN_LEFT, legend_y + 24, f'from {args.ir_dir}', scale=1)
+    canvas.text(MARGIN_LEFT, legend_y + 24, 'from the static drop analysis of sign-off', scale=1)
 
     canvas.write_png(path)
 
@@ -371,7 +371,7 @@ def main():
     parser.add_argument('--supply', type=float, default=0.63, help='supply for percentages, V')
     parser.add_argument('--factor', type=float, default=1.25, help='power factor for the scaled figure')
     parser.add_argument('--limit-pct', type=float, help='limit marked on the scale, percent of --supply')
-    parser.add_argument('--run', default='', help='name of the run, for the title')
+    parser.add_argument('--run', required=True, help='name of the run, for the title')
     parser.add_argument('--nets', nargs='+', default=['VDD', 'VSS'])
     args = parser.parse_args()
 
@@ -379,8 +379,6 @@ def main():
     if x1 <= x0 or y1 <= y0 or x0 != 0 or y0 != 0:
         sys.exit(f'IR-MAP FAIL: die {args.die} must start at the origin and have a positive size')
     args.die = (x1, y1)
-    if not args.run:
-        args.run = str(args.ir_dir)
 
     try:
         if not args.ir_dir.is_dir():
