@@ -57,7 +57,8 @@ equivalence_job = { \
 	} > $(1)
 
 # The placed netlist against the final one, register by register. Copies of a clock gate that the
-# clock tree makes are taken to power up alike with it.
+# clock tree makes are taken to power up alike with it. The tree's gates with the enable tied on have
+# no partner in the placed netlist, so library gates stand for the enables of their flip-flops.
 layout_equivalence_job = { \
 	echo "input_paths:"; \
 	echo "  - ['$(2)', '$(4)']"; \
@@ -67,6 +68,7 @@ layout_equivalence_job = { \
 	echo "liberty_files: $(call yaml_list,$(6))"; \
 	echo "registers: paired"; \
 	echo "cloned_gates: allow"; \
+	echo "clock_gates: as_enables"; \
 	echo "clock: $(call yaml_list,$(7))"; \
 	echo "control_rule: off"; \
 	echo "constants: {$(8)}"; \
