@@ -324,7 +324,7 @@ puts "Arrivals of [dict size $sink_arrival] registers written to $::env(ARRIVALS
 # instead: the clock buffers at the first depth of clk with 16 or more drivers.
 set region_drivers {}
 foreach inst [$block getInsts] {
-    if {[string match clock_region* [$inst getName]]} {
+    if {[string match clock_region* [$inst getName]] && ![string match TIEHI* [[$inst getMaster] getName]]} {
         lappend region_drivers [plain_name $inst]
     }
 }
