@@ -238,3 +238,69 @@ sign-off's extraction of its layout, unless a row says otherwise.
      - done: on release 1.1.1's layout (run P1) the stage read setup within 3.2 ps and hold within 6.2 ps of
        sign-off; on release 1.2 sign-off's timing after the stage has setup +10.2 ps at SS and hold +10.4 ps at FF,
        met at SS, TT and FF in both modes
+
+Review of the release 1.3 clock plan
+------------------------------------
+
+These cases were raised against the plan for release 1.3, which gives the gated tree the same stages on every
+path and balances it at both corners. Figures are from the release 1.3 run (run record "Release 1.3: the gated
+clock tree at both corners"), with the clock report on sign-off's extraction, unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 20 10
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C1. Matching only the region-level cell breaks the mean: a clone's cell or a buffer matched to its delay
+       on the free path as it stands adds 15 to 28 ps to 6,291 registers.
+     - high
+     - The free and capture registers' region drivers are clock gates of the clones' kind with the enable tied
+       on and the test enable kept, on the gated branches beside the clones (``flow/clock_regions.tcl``); the
+       level-1 and level-2 nodes go. The timing sessions read run-time copies of the register libraries in
+       which a tied-on gate passes a rising edge. The array's leaf clones were not matched to the leaf buffers.
+     - ``make clock-stages`` before and after; the clock report's mean, skew and range at sign-off
+     - done for the structure: gated minus free shift -0.5 ps (release 1.2: the gated paths lost 11.6 ps more
+       from SS to FF), mean 267.5 ps at SS (target 275), skew 20.6 and 29.4 ps at SS and FF (target 30);
+       open for the leaf level, where the array's clones were left as they are
+   * - C2. The cross-corner budget leaves out the capture registers, whose 28 ps lead at SS fell to 14 ps at FF.
+     - high
+     - The FF lead that the stream's hold needs is stated (10 ps, from release 1.2's +11.7 ps of hold at a 14 ps
+       lead), the SS lead set from it (14 ps), and the capture driver is a tied-on gate on a branch like the
+       others, balanced to both leads.
+     - the clock comparison's range with the capture shift beside it; stream setup at SS and hold at FF
+     - open: the capture registers lead by 13.0 ps at SS and 2.4 ps at FF; their path is wire-heavy and keeps its delay at
+       FF, and on the branch the driver cannot be made earlier (runs C3 to C12; fed from the root net it
+       delayed every region below it, run C10); the range is 23.6 ps (target 18) with a capture shift of
+       -10.6 ps; the flow's hold repair pads the stream, and the ECO adds no cell to it
+   * - C3. The hold-cell target has no margin: release 1.2's 2,620 cells need 674 of the 683 added ones to go.
+     - high
+     - Cells counted by path class (``make hold-cells``) and the repairing step's estimate compared with
+       sign-off's by class (``make hold-compare``); hold repair waits for global routing and aims by class at
+       5 ps plus the measured estimate error (18 ps at the capture registers, 6 ps at the SRAM inputs, 10 ps
+       elsewhere); the power recovery's floor follows the same rule.
+     - ``make hold-cells`` by class before and after; sign-off hold at FF in both modes
+     - open: 4,034 cells (target 1,946), most of the growth on the SRAM inputs, whose SRAMs come
+       after their registers at FF (offsets -22.2 to +24.8 ps), and on the capture registers; sign-off hold at FF
+       +5.3 ps
+   * - C4. The region balance runs in the tree step's session and before the SRAM trim changes the tree.
+     - medium
+     - The balance runs again in a fresh session before global routing. The SRAM branches hang on SRAM roots of
+       their own, so that the trim's lifted taps load no register path, and the trim runs after the balance.
+       The top's double-width rule, which the router wrote at the least width, is gone.
+     - the balance's mean against sign-off's; the clock trim stage's region means on sign-off's extraction
+     - partly done: the balance aimed at 280.0 ps and 179.7 ps and the post-route stage read 278.0 and 178.7 ps
+       on sign-off's extraction, within 3 ps at both corners; region by region the two differ by a few ps, and
+       the SRAM paths on the lifted taps read 30 to 40 ps later at sign-off than the trim's estimate, so 12 SRAMs
+       fall outside 30 to 50 ps at SS (2.5 to 46.9 ps)
+   * - C5. The hold ECO would act on slacks from before a post-route trim.
+     - medium
+     - The clock trim stage (``flow/clock_flavour.tcl``, ``make trim``) changes only the flavour of region-level
+       cells, timed with sign-off's extraction of the routed layout; sign-off's slack run is made again on its
+       result and feeds the ECO, whose log names its inputs.
+     - the ECO's input named in its log; sign-off hold at FF after the ECO
+     - done: the ECO read sign-off's timing of the trimmed layout (its log names the files); the stage changed 2
+       cells, since the three flavours move a region by more than its error

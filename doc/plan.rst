@@ -330,6 +330,31 @@ that stays late there goes a level up, onto the root driver. The capture registe
 need no move; the flow's hold repair still puts 519 delay cells before them, and the ECO none. The run records "Band clock tree: release 1.0 measured, the tree built, and where it stands" and
 "Release 1.1: the band clock tree, from B4 to the release run" give its figures and what it still misses.
 
+Release 1.3 builds the tree with the same stages on every path. Every region-level cell is a clock gate of one
+kind (ICG, SLVT to RVT): on gated paths a clone of the class's gate, and for the free registers and the capture
+registers a gate whose enable a tie cell holds high, with the test enable kept. All of them hang on four branches
+from the two root drivers, so the level-1 and level-2 nodes of the halving are gone and a free register passes
+the trunk, a root driver, a branch, a gate and its leaves, as a gated one does. In release 1.2 the gated paths lost
+11.6 ps more than the free ones from SS to FF, almost all of it in the clone's cell delay. The timer passes no
+rising edge through a gate whose enable is tied on, so the flow and the project's timing scripts read run-time
+copies of the register libraries without the condition on the gate's falling arc (section "Gate libraries" of
+the Makefile); sign-off reads the kit's own. The SRAM branches hang on two SRAM roots of their own beside the root
+drivers, so that a tap lifted onto a root loads no register's path.
+
+The region balance takes the size and the threshold flavour of each region-level cell that brings its registers'
+mean nearest a target at SS and FF together, with flavour as the knob that moves the two corners apart. It runs
+twice: in the tree step's session with sizes and flavours only, and again in a fresh session before global
+routing with delay buffers, ahead of the SRAM trim. The slow target is the latest region at its fastest less
+10 ps, and never above 280 ps of the balance's own figures, which stood about 9 ps above sign-off's mean. The
+fast target is the register-weighted fast mean at the slow target. The capture registers aim 14 ps ahead at SS
+and 10 ps at FF. After routing a stage sets the region-level cells' flavours once more with sign-off's extraction,
+which a flavour change leaves exact, and sign-off's slack run is made again on that layout to feed the ECO.
+
+Hold repair waits for global routing, whose estimate came closest to sign-off. Its aim is sign-off's 5 ps plus
+the estimate's measured error by class (95th percentile, release 1.2): 18 ps at the capture registers, 6 ps at the
+SRAM inputs and 10 ps elsewhere, set by clock uncertainty on the capture registers' and SRAMs' clock pins for the
+repair alone. The power recovery's hold floor follows the same rule.
+
 Power recovery
 --------------
 
@@ -341,8 +366,9 @@ timing, so its floors carry the measured difference between its own timing and s
 
 - setup at SS is at least 10 ps plus the largest amount by which the stage reads an endpoint above sign-off,
   among the endpoints within 100 ps of the target (3.2 ps on release 1.1.1's layout, so 13.2 ps),
-- hold at FF is at least 5 ps plus the same amount for hold (6.2 ps), and never under the flow's hold margin of
-  15 ps.
+- hold at FF is at least 5 ps plus the same amount for hold (6.2 ps on release 1.1.1's layout). Release 1.2 also
+  kept the flow's hold margin of 15 ps as a floor; release 1.3 drops it, by the rule that the flow's hold repair
+  now follows too.
 
 An endpoint that was already under a floor must lose nothing. A move to RVT keeps another 20 ps of setup on the
 cell's paths, because an RVT cell slows more than an LVT one when the supply sags. The stage leaves alone every

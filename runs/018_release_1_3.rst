@@ -1,0 +1,155 @@
+Release 1.3: the gated clock tree at both corners
+=================================================
+
+Release 1.2 took power and IR margin back with eight gated classes of ``clk``, and its tree missed its own skew,
+cross-corner and hold-cell budgets. This record gives the measurement of release 1.2 that the work started
+from, the runs that decided the new tree, and the release run. Function, RTL, outline, pins, modes, port
+budgets, the grid, the eight gated classes and the power recovery stage are unchanged.
+
+Release 1.2 measured
+--------------------
+
+All figures are from release 1.2's judged layout (after the power recovery stage) and sign-off's extraction
+of it, read with ``make clock-stages``, ``make hold-cells``, ``make hold-compare`` and ``make
+slack-histogram``. Arrivals in this section are the late ones, with the constraints' 5% derate, so they stand
+about 22 ps above the clock report's mean (293.0 against 271.1 ps at SS).
+
+**Stage by stage.** Mean delay a register sees in each kind of stage, cell and wire, at SS and FF (ps):
+
+====================================  ============  ============  ============  ============
+Stage, cell + wire                    free SS       free FF       gated SS      gated FF
+====================================  ============  ============  ============  ============
+trunk                                 27.6 + 24.5   16.7 + 25.3   27.6 + 24.5   16.7 + 25.3
+root driver                           35.8 + 24.9   23.4 + 26.1   35.9 + 26.1   23.5 + 27.5
+level 1 and 2 nodes, or branch        67.0 + 12.0   43.5 + 12.2   30.2 + 5.9    17.8 + 5.8
+balance delay buffers                 0.5           0.3           37.9 + 0.2    22.9 + 0.2
+region driver, or gate clone          29.4 + 4.4    17.6 + 4.7    42.1 + 5.0    22.7 + 5.5
+leaf levels                           48.6 + 3.5    29.8 + 3.9    47.6 + 3.4    28.4 + 3.7
+====================================  ============  ============  ============  ============
+
+From SS to FF the gated paths lose 11.6 ps more than the free ones, and 11.5 ps of it is cell delay. The gate
+clone keeps 0.54 of its SS delay at FF where a region buffer keeps 0.60 (7.6 ps), and the small balance buffers
+(0.60) with the gated branch stand where the free path has two BUFx24 nodes (0.65), 3.8 ps. The wires differ by
+0.1 ps. The array's leaf clones (ICGx4) lose 18.3 ps from SS to FF against about 9.3 ps for a leaf buffer, most
+of the array's 8 ps over the free registers. The capture driver's path holds 75.7 ps of wire, which does not
+shrink, so its 30.4 ps lead at SS falls to 15.2 ps at FF.
+
+**The tree step against sign-off.** Skew over all registers but the capture registers, late arrivals:
+
+=========================================================  =============  =============
+Source                                                     SS             FF
+=========================================================  =============  =============
+sign-off's extraction of the final layout                  36.1 (293.5)   38.8 (206.5)
+fresh session, placement estimate of the final layout      31.1 (295.4)   33.9 (207.1)
+fresh session, placement estimate of the tree step's base  24.7 (293.1)   29.3 (204.7)
+=========================================================  =============  =============
+
+For the earliest and latest register at SS, sign-off reads 11.9 ps more skew than the tree step's database:
+7.7 ps on the root nets' wires, of which the SRAM trim's four lifted taps on ``clock_top_0_0_net`` make 5.4 ps
+(3.75 fF at its far west end) and the extraction against the estimate 2.3 ps; 3.3 ps in cells; 1.0 ps on leaf
+nets. At FF the same split gives 6.0, 2.2 and 2.7 ps. The tree step's own figures (its ``Region balance`` lines)
+sit 21 to 34 ps below a fresh session's estimate of its own database, by branch: 22 to 23 ps under the branches
+near the root drivers and 28 to 34 ps under the far ones and the capture driver. So it balanced on figures that
+already had the far branches about 7 ps early. The cause inside that session was not found.
+
+**Hold delay cells by path class**, with sign-off's hold slack at FF at their endpoints:
+
+===============================  =====  =========  ==========  =========
+Class                            Cells  Endpoints  Worst (ps)  Mean (ps)
+===============================  =====  =========  ==========  =========
+capture (stream inputs)          519    260        11.7        15.8
+SRAM inputs                      366    373        21.6        46.0
+scan                             680    611        12.7        27.4
+gated to free                    325    286        14.4        20.6
+gated to another gate            313    308        23.1        28.6
+launched by capture registers    284    393        20.1        30.3
+other register classes           112    113        17.1        ..
+rest and mixed                   21     273        ..          ..
+total                            2,620  2,617      ..          ..
+===============================  =====  =========  ==========  =========
+
+Global routing's repair, which placed 1,590 of the cells with its own global-route estimate, read hold against
+sign-off (estimate minus sign-off, mean and 95th percentile, ps): capture +11.9 and +12.6, SRAM inputs -8.4 and
++0.8, scan +1.9 and +9.8, gated to free +7.5 and +10.3, gated to another gate -2.8 and -0.8, launched by capture
+registers +0.8 and +3.7, array -1.0 and +5.4. Every endpoint was padded to 15 ps at that estimate.
+
+**Setup slack at SS**, func mode:
+
+==========================================  ================  ===============
+                                            before recovery   after recovery
+==========================================  ================  ===============
+worst                                       22.9 ps           10.2 ps
+endpoints within 5 / 10 / 20 ps of worst    18 / 63 / 546     453 / 735 / 1,381
+endpoints under 20 ps                       0                 725
+==========================================  ================  ===============
+
+The five worst paths before the stage are adder chains of the upsampler, the array and the line writer (18 to 22
+stages, 22.9 to 23.6 ps); after it, the requantizer's ``rounded`` to ``block`` select logic (17 stages, three
+of the five), an array product (21 stages) and a depthwise lane (20 stages), all at 10.2 to 10.3 ps.
+
+**The plan's estimates against these figures.**
+
+- Mean: the plan put the free registers on the gated path near the gated classes' 272.6 ps. The gated classes
+  carry 37.9 ps of balance delay buffers (late arrivals), set there to hold FF level, so a tree with like stages
+  needs no such lag and its mean is bound by its latest regions, not by 272.6 ps.
+- Cross-corner range: the plan's capture term of about 8 ps and a spread of the rest of 15 to 18 ps. The
+  capture registers shift 15.2 ps late-arrival units between the corners, more than the plan's 8 ps, because
+  their path is wire-heavy; the rest of the range is the 11.6 ps gated-free divergence, which like stages remove.
+- Hold cells: the plan counted 683 cells on register paths. The register-to-register classes hold 1,034 (202 of
+  them behind logic), the capture endpoints 519, the SRAM inputs 366 and scan 680. Gated-to-free (325) follows
+  the divergence, and the SRAM inputs were padded about 8 ps beyond need on average.
+
+Runs
+----
+
+Each run rebuilt the layout from the tree step (or from global routing, where only its hook changed) with the
+flow as it then stood. The flow changes of runs C1 to C11 are described here and were not committed as code;
+C12's are commit 8c276b4. Figures are sign-off's extraction read by the clock report where a run got that far,
+and the balance's own lines otherwise.
+
+- **C1.** Region drivers of the free and capture registers became clock gates with the enable tied on, on the
+  branches beside the clones, and the level-1 and level-2 nodes went; the balance aimed at SS and FF together.
+  It read late arrivals at SS and early ones at FF, both with the 5% derates, and so set targets of 290.8 and
+  166.8 ps. The SRAM trim lifted 12 taps onto the root nets. Stopped after the route; the units were wrong.
+- **C2.** The balance worked on nominal arrivals (late over 1.05, early over 0.95) with the slow target at most
+  268 ps. The SRAMs now came late against the faster registers and 22 taps went onto the root nets, which
+  spread the regions to 261 to 323 ps before the second balance. Stopped at global routing.
+- **C3.** An SRAM root beside the root drivers, on the trunk's net, fed the SRAM branches. Sign-off: mean 259.4
+  ps, skew 25.0 ps at SS and 31.0 ps at FF, cross-corner range 22.3 ps, gated minus free shift -1.0 ps. The
+  capture registers led by 6.3 ps at SS and lagged by 0.6 ps at FF, and all 28 taps had gone onto the SRAM root,
+  whose load left the SRAMs late. Hold at FF -3.9 ps into one SRAM before the ECO.
+- **C4 and C5.** An SRAM trunk beside the registers' trunk at the clock pin: its long wires to the four
+  branches left the SRAMs 40 to 112 ps late. C5 also lifted the region cells still late at their fastest onto
+  the root nets, and each lift delayed every region below that root, so that 20 were lifted. Both stopped at
+  global routing.
+- **C6.** SRAM branches on the root drivers again, with the region lifts taken from the arrivals before any
+  lift: five lifts still left regions up to 33 ps over the target. Stopped at global routing; region lifts
+  were dropped.
+- **C7.** C3's SRAM root, no region lifts, the slow target at most 280 ps. Sign-off: mean 265.8 ps, skew 27.1
+  and 23.6 ps, range 33.0 ps (the capture registers -13.2 to +19.8 ps), SRAM offsets at SS -4.4 to +28.5 ps, and
+  4,634 hold delay cells, 1,849 of them on the SRAM inputs. The balance and sign-off agreed region by region
+  within a standard deviation of 3.4 ps at SS and 2.3 ps at FF.
+- **C8.** A second lift onto the trunk's net for SRAMs still late on the root: nine such taps delayed every
+  register by about 13 ps. Stopped.
+- **C9.** Two SRAM roots, one for each half, the second balance ahead of the SRAM trim, the trim's aim 48 ps
+  (late arrivals): 11 taps went two levels up and moved every register about 15 ps later (the clock trim stage
+  read a mean of 306.1 ps). Stopped after the trim stage.
+- **C10.** SRAM branches on the root drivers as in release 1.2, the trim ahead of the balance, and the capture
+  driver fed from the root net: its long wire and 15 lifted taps spread the regions to 257 to 330 ps. Stopped.
+- **C11.** C9 again (the same layout); stopped for C12.
+- **C12.** C9 with one lift at most. This is release 1.3's flow.
+
+=================================  ============  ===========  ============  ===========  ========
+Figure, sign-off extraction        release 1.2   C3           C7            C12          target
+=================================  ============  ===========  ============  ===========  ========
+mean insertion delay at SS         271.1         259.4        265.8         267.5        275
+skew at SS / FF, capture aside     32.4 / 36.1   25.0 / 31.0  27.1 / 23.6   20.6 / 29.4  30 / 30
+cross-corner range, all registers  26.9          22.3         33.0          23.6         18
+gated minus free shift             about 9       -1.0         -2.5          -0.5         ..
+capture lead at SS / FF            28.0 / 14.0   6.3 / -0.6   15.7 / 3.4    13.0 / 2.4   14 / 10
+SRAM offsets at SS                 25.8 to 47.7  ..           -4.4 to 28.5  2.5 to 46.9  30 to 50
+hold delay cells before the ECO    2,620         ..           4,634         4,033        1,946
+=================================  ============  ===========  ============  ===========  ========
+
+C12's figures are from the clock trim stage's layout, on the extraction that the stage read; the ECO and the
+power recovery stage change no clock cell.
