@@ -20,6 +20,8 @@ set mean_aim 280.0
 set capture_lead_slow 14.0
 set capture_lead_fast 10.0
 
+# The weakest gate is left out: an RVT ICGx2 that drove a region of seven registers straight gave them
+# 77 ps of clock slew at TT against the 60 ps limit (run C12)
 set flavours {SL L R}
 set ::buffer_variants {}
 set ::gate_variants {}
@@ -28,7 +30,7 @@ foreach flavour $flavours {
     foreach size {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24} {
         lappend ::buffer_variants ${size}_ASAP7_75t_$flavour
     }
-    foreach size {ICGx2 ICGx3 ICGx4 ICGx5} {
+    foreach size {ICGx3 ICGx4 ICGx5} {
         lappend ::gate_variants ${size}_ASAP7_75t_$flavour
     }
     foreach size {BUFx2 BUFx3 BUFx4} {
