@@ -229,6 +229,39 @@ dict for {name entry} $signoff_hold {
 }
 puts "ECO: $others delay buffers on other endpoints under $other_aim ps of hold in sign-off."
 
+# SLEW
+# A cell whose output is over its slew limit in sign-off's extraction takes the next faster flavour,
+# then the next size: the hold repair's BUFx2 cells drove ten pins each at up to 348 ps against 320 ps
+# at SS, after the design repair had read them under the limit on global-route parasitics (release
+# 1.3's first two release runs)
+source $::env(PROJECT_ROOT)/flow/slew.tcl
+set stronger {R L L SL}
+set slew_moves 0
+for {set round 1} {$round <= 4} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} break
+    foreach pin $pins {
+        set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+            puts "ECO: $pin over its slew limit, and its cell is not changed here"
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+            set next ${base}_ASAP7_75t_[dict get $stronger $flavour]
+        } elseif {[regexp {^BUFx(\d+)_ASAP7_75t_SL$} $master -> size] && $size < 4} {
+            set next BUFx[expr {$size + 1}]_ASAP7_75t_SL
+        } else {
+            puts "ECO: $pin over its slew limit, with no stronger cell for $master"
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $next]
+        incr slew_moves
+    }
+}
+puts "ECO: $slew_moves cells made stronger for slew; [llength [slew_violators]] pins still over"
+report_worst_slack -min
+
 # Only new and resized cells move
 set changed {}
 set locked {}

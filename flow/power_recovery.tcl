@@ -419,6 +419,33 @@ if {[llength $short]} {
 }
 puts "Power recovery: $reverted moves taken back"
 
+# SLEW
+# A move that takes a cell's output over its slew limit is taken back: moved to RVT, the hold repair's
+# BUFx2 cells that drive ten pins each reached 348 ps against 320 ps at SS (release 1.3's second
+# release run). Taking a move back only speeds the cell up again.
+source $::env(PROJECT_ROOT)/flow/slew.tcl
+set slew_reverted 0
+for {set round 1} {$round <= 3} {incr round} {
+    set pins [slew_violators]
+    if {![llength $pins]} break
+    foreach pin $pins {
+        set name [string map {\\ {}} [file dirname $pin]]
+        if {![dict exists $moved_cells $name]} {
+            puts "Power recovery: $pin over its slew limit, on a cell that this stage did not move"
+            continue
+        }
+        [$block findInst $name] swapMaster [$db findMaster [dict get $moved_cells $name]]
+        dict unset moved_cells $name
+        incr slew_reverted
+    }
+}
+set pins [slew_violators]
+puts "Power recovery: $slew_reverted moves taken back for slew, [llength $pins] pins still over"
+if {[llength $pins]} {
+    puts "POWER-RECOVERY FAIL: [llength $pins] pins over their slew limit, such as [lindex $pins 0]"
+    exit 1
+}
+
 # MOVES BY KIND
 set kinds [dict create]
 foreach inst [$block getInsts] {
