@@ -200,7 +200,9 @@ sign-off's extraction of its layout, unless a row says otherwise.
        ones at FF, against level at SS; after runs G1 to G9 on the balance's aims the mean is 271.1 ps (target
        275) and the stream closes with no ECO cell, but the skew is 32.4 ps at SS and 36.1 ps at FF (target 30),
        the cross-corner range 26.9 ps (target 18), two SRAMs sit 25.8 and 28.2 ps ahead (target 30 to 50) and the
-       hold delay cells grew to 2,620 (target 1,946); sign-off hold at FF is met (+10.4 ps)
+       hold delay cells grew to 2,620 (target 1,946); sign-off hold at FF is met (+10.4 ps). Release 1.3 (rows C1
+       to C5) gives every path the same stages: skew 19.9 ps at SS and 27.2 ps at FF and mean 270.3 ps are met,
+       the range is 24.0 ps, 11 SRAMs fall outside 30 to 50 ps and the hold cells are 3,783, which stay open
    * - P2. Moving the clock top or the SRAM taps at the worst points breaks the skew, the SRAM window or the mean.
      - high
      - The top and the taps stay where the balance puts them. The drop is split by layer at the two worst points
@@ -232,12 +234,13 @@ sign-off's extraction of its layout, unless a row says otherwise.
    * - P5. A recovery stage whose floors equal the targets lands below them at sign-off, and nothing repairs it.
      - medium
      - The stage's floors are the targets plus its measured difference from sign-off's extraction (3.2 ps of
-       setup, 6.2 ps of hold), and at least the flow's 15 ps hold margin; it is accepted on sign-off's timing at
-       SS, TT and FF.
+       setup, 6.2 ps of hold), and in release 1.2 at least the flow's 15 ps hold margin, a term that release 1.3
+       drops (row C3); it is accepted on sign-off's timing at SS, TT and FF.
      - the stage's estimate against sign-off's extraction; sign-off setup and hold
      - done: on release 1.1.1's layout (run P1) the stage read setup within 3.2 ps and hold within 6.2 ps of
        sign-off; on release 1.2 sign-off's timing after the stage has setup +10.2 ps at SS and hold +10.4 ps at FF,
-       met at SS, TT and FF in both modes
+       met at SS, TT and FF in both modes; on release 1.3 the stage read setup within 1.2 ps and hold within 7.3
+       ps of sign-off, its floors were 11.2 and 12.3 ps, and sign-off has setup +11.3 ps and hold +5.3 ps
 
 Review of the release 1.3 clock plan
 ------------------------------------
@@ -263,8 +266,8 @@ clock tree at both corners"), with the clock report on sign-off's extraction, un
        level-1 and level-2 nodes go. The timing sessions read run-time copies of the register libraries in
        which a tied-on gate passes a rising edge. The array's leaf clones were not matched to the leaf buffers.
      - ``make clock-stages`` before and after; the clock report's mean, skew and range at sign-off
-     - done for the structure: gated minus free shift -0.5 ps (release 1.2: the gated paths lost 11.6 ps more
-       from SS to FF), mean 267.5 ps at SS (target 275), skew 20.6 and 29.4 ps at SS and FF (target 30);
+     - done for the structure: gated minus free shift -1.7 ps (release 1.2: the gated paths lost 11.6 ps more
+       from SS to FF), mean 270.3 ps at SS (target 275), skew 19.9 and 27.2 ps at SS and FF (target 30);
        open for the leaf level, where the array's clones were left as they are
    * - C2. The cross-corner budget leaves out the capture registers, whose 28 ps lead at SS fell to 14 ps at FF.
      - high
@@ -272,9 +275,9 @@ clock tree at both corners"), with the clock report on sign-off's extraction, un
        lead), the SS lead set from it (14 ps), and the capture driver is a tied-on gate on a branch like the
        others, balanced to both leads.
      - the clock comparison's range with the capture shift beside it; stream setup at SS and hold at FF
-     - open: the capture registers lead by 13.0 ps at SS and 2.4 ps at FF; their path is wire-heavy and keeps its delay at
+     - open: the capture registers lead by 11.9 ps at SS and 1.4 ps at FF; their path is wire-heavy and keeps its delay at
        FF, and on the branch the driver cannot be made earlier (runs C3 to C12; fed from the root net it
-       delayed every region below it, run C10); the range is 23.6 ps (target 18) with a capture shift of
+       delayed every region below it, run C10); the range is 24.0 ps (target 18) with a capture shift of
        -10.6 ps; the flow's hold repair pads the stream, and the ECO adds no cell to it
    * - C3. The hold-cell target has no margin: release 1.2's 2,620 cells need 674 of the 683 added ones to go.
      - high
@@ -283,8 +286,8 @@ clock tree at both corners"), with the clock report on sign-off's extraction, un
        5 ps plus the measured estimate error (18 ps at the capture registers, 6 ps at the SRAM inputs, 10 ps
        elsewhere); the power recovery's floor follows the same rule.
      - ``make hold-cells`` by class before and after; sign-off hold at FF in both modes
-     - open: 4,034 cells (target 1,946), most of the growth on the SRAM inputs, whose SRAMs come
-       after their registers at FF (offsets -22.2 to +24.8 ps), and on the capture registers; sign-off hold at FF
+     - open: 3,783 cells (target 1,946), most of the growth on the SRAM inputs, whose SRAMs come
+       after their registers at FF (offsets -23.1 to +25.2 ps), and on the capture registers; sign-off hold at FF
        +5.3 ps
    * - C4. The region balance runs in the tree step's session and before the SRAM trim changes the tree.
      - medium
@@ -292,10 +295,11 @@ clock tree at both corners"), with the clock report on sign-off's extraction, un
        their own, so that the trim's lifted taps load no register path, and the trim runs after the balance.
        The top's double-width rule, which the router wrote at the least width, is gone.
      - the balance's mean against sign-off's; the clock trim stage's region means on sign-off's extraction
-     - partly done: the balance aimed at 280.0 ps and 179.7 ps and the post-route stage read 278.0 and 178.7 ps
-       on sign-off's extraction, within 3 ps at both corners; region by region the two differ by a few ps, and
-       the SRAM paths on the lifted taps read 30 to 40 ps later at sign-off than the trim's estimate, so 12 SRAMs
-       fall outside 30 to 50 ps at SS (2.5 to 46.9 ps)
+     - partly done: on the database written after global routing the balance's own model reads the mean at
+       270.6 and 185.9 ps and the skew at 19.8 and 28.4 ps, against sign-off's 270.3 and 187.3 ps and 19.9 and
+       27.2 ps, within 1.4 ps at both corners; the SRAMs are not held: the trim's own session set all but a few
+       within 5 ps of its aim, where a fresh session reads them 6.8 to 41.4 ps ahead and sign-off 0.5 to 43.4
+       ps, so 11 fall outside 30 to 50 ps
    * - C5. The hold ECO would act on slacks from before a post-route trim.
      - medium
      - The clock trim stage (``flow/clock_flavour.tcl``, ``make trim``) changes only the flavour of region-level

@@ -11,12 +11,14 @@ The layout handed off is release 1.2, rebuilt by the release run from a clean ch
 record "Release 1.2: power recovery and IR margin"). It keeps release 1.1's band clock tree and adds five logic
 clock gates in the RTL, wider M8 and M9 power straps, and a stage after the ECO that moves cells with setup to
 spare to slower threshold flavours. The outline, pins, modes, scan chains and port budgets are release 1.1's. The
-figures here come from the release 1.2 run unless a section says otherwise. The release run, ``make signoff
-SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see "Open items" for what stays open).
+release run, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see "Open items" for what stays open).
 
-The block's mean clock arrival is within 3 ps of release 1.1.1's at both corners (section "Clocks"), so a top
-built for release 1.1 or 1.1.1 keeps its balance; a top built for release 1.0 must re-balance, since the
-registers are now clocked about 80 ps earlier at SS.
+Main holds the work towards release 1.3, which changes only the clock tree and its flow (run record "Release
+1.3: the gated clock tree at both corners"), and is not released: its two release runs stopped on sign-off's slew
+checks, which later commits fix, and no release run has passed on it. Sections "Clocks" and "Open items" give
+main's layout, from the project's clock report on sign-off's extraction; the other sections are release 1.2's.
+The mean clock arrival of main's layout moved by 4.4 ps at FF from release 1.2, so a top balanced to release 1.2
+must re-balance for it.
 
 Pins
 ----
@@ -64,38 +66,41 @@ Clocks
 synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
 
 The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
-the release 1.2 layout with sign-off's extraction of it (the ECO and the power recovery stage change no clock
+main's layout (run C14 of the release 1.3 record) with sign-off's extraction of it (the ECO and the power recovery stage change no clock
 net). Skew is the spread between the earliest and the latest register.
 
-=======  ======  =========  ==========  =========  ==========  ========  ====================
-Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.1.1
-=======  ======  =========  ==========  =========  ==========  ========  ====================
-clk      SS      18,926     242.0 ps    271.1 ps   284.1 ps    42.2 ps   270.4 ps
-clk      FF      18,926     174.3 ps    191.7 ps   210.3 ps    36.1 ps   194.7 ps
-pclk     SS      93         92.0 ps     92.6 ps    93.6 ps     1.7 ps    98.8 ps
-pclk     FF      93         61.3 ps     62.1 ps    63.4 ps     2.1 ps    65.7 ps
-=======  ======  =========  ==========  =========  ==========  ========  ====================
+=======  ======  =========  ==========  =========  ==========  ========  ==================
+Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.2
+=======  ======  =========  ==========  =========  ==========  ========  ==================
+clk      SS      18,926     257.5 ps    270.3 ps   282.4 ps    25.0 ps   271.1 ps
+clk      FF      18,926     177.5 ps    187.3 ps   204.7 ps    27.2 ps   191.7 ps
+pclk     SS      93         92.4 ps     93.1 ps    94.1 ps     1.7 ps    92.6 ps
+pclk     FF      93         61.4 ps     62.3 ps    63.6 ps     2.2 ps    62.1 ps
+=======  ======  =========  ==========  =========  ==========  ========  ==================
 
-The mean of ``clk`` moved by 0.7 ps at SS and 3.0 ps at FF from release 1.1.1, so a top balanced to release
-1.1.1 needs no change for the mean. Without the input stream's 261 capture registers, which are clocked ahead on
-purpose, the skew of ``clk`` is 32.4 ps at SS and 36.1 ps at FF, above release 1.2's 30 ps target (listed in the
-README), and the registers' shift between the corners spans 26.9 ps. The registers at the ports stand against
-their clock's mean arrival as below (same report, negative is earlier than the mean).
+The mean of ``clk`` moved by 0.8 ps at SS and 4.4 ps at FF from release 1.2, more than 3 ps at FF, so a top
+balanced to release 1.2 must re-balance to these figures. The timing models say the same in their first line.
+Without the input stream's 261 capture registers, which are clocked ahead on purpose, the skew of ``clk`` is
+19.9 ps at SS and 27.2 ps at FF, and the registers' shift between the corners spans 24.0 ps. The registers at
+the ports stand against their clock's mean arrival as below (same report, negative is earlier than the mean).
 
 ===================  =====  =========  =================  =================
 Ports                Clock  Registers  SS (ps)            FF (ps)
 ===================  =====  =========  =================  =================
-input stream         clk    261        -29.2 to +4.8      -15.1 to +10.2
-``s_axis_tready``    clk    1          +3.0               +8.8
-output stream        clk    133        -7.9 to -5.5       -2.6 to +2.8
-``m_axis_tready``    clk    270        -10.7 to -4.6      -8.2 to +2.8
-APB inputs           pclk   53         -0.6 to +1.0       -0.7 to +1.3
-APB outputs          pclk   36         -0.6 to -0.0       -0.7 to +0.3
+input stream         clk    261        -12.9 to +4.6      -7.8 to -0.6
+``s_axis_tready``    clk    1          +1.8               +4.3
+output stream        clk    133        -2.7 to +2.0       -2.9 to +2.1
+``m_axis_tready``    clk    270        -3.1 to +2.0       -3.2 to +2.2
+APB inputs           pclk   53         -0.5 to +1.0       -0.7 to +1.3
+APB outputs          pclk   36         -0.6 to +0.1       -0.7 to +0.3
 ===================  =====  =========  =================  =================
 
-Every SRAM is clocked ahead of the registers that feed it, by 25.8 to 47.7 ps at SS. Two SRAMs fall below the
-30 ps that the clock report asks for at SS (the pooling unit's at 28.2 ps and row-store bank 1 at 25.8 ps), and
-sign-off's hold at FF into them is met. This is internal to the block.
+Every register's region-level cell is a clock gate: a copy of its class's gate, or a gate with its enable tied
+on (the free registers and the capture registers), so a top sees no difference between the classes at the
+ports. The SRAMs are clocked 0.5 to 43.4 ps ahead of the registers that feed them at SS, and 11 of them fall
+below the 30 ps that the clock report asks for (the line buffer's banks 0 to 3 and 10 to 16). At FF they stand
+-23.1 to +25.2 ps from their registers. Hold into them is met at sign-off with the flow's delay cells. This is
+internal to the block.
 
 Port budgets
 ------------
@@ -437,13 +442,16 @@ test           hold   -0.3 to +0.2    -0.3 to +0.1    -0.3 to +0.2    -0.3 to +0
 Open items and estimates
 ------------------------
 
+- Main's layout for release 1.3 is not released (see the run record): its tree meets the skew (19.9 ps at SS,
+  27.2 ps at FF) and the mean (270.3 ps) but not the cross-corner range (24.0 ps against 18), 11 SRAMs are
+  clocked 0.5 to 27.2 ps ahead against 30 to 50 ps, and it has 3,783 hold delay cells against 1,946.
 - The release 1.2 run passed sign-off on the release layout in both modes, with +10.2 ps of setup at SS and
   +10.4 ps of hold at FF at the worst, and no ECO cell. The project's clock report fails at SS on two SRAM
   offsets (25.8 and 28.2 ps, against 30 to 50), and its comparison fails on the skew (32.4 ps at SS, 36.1 ps at
   FF, against 30) and the cross-corner range (26.9 ps, against 18); the hold delay cells (2,620) exceed release
   1.1's 1,946. Sign-off's own clock, port skew and hold checks pass.
-- The block's mean clock arrival is within 3 ps of release 1.1.1's, so a top built for release 1.1 keeps its
-  balance (section "Clocks").
+- Release 1.2's mean clock arrival is within 3 ps of release 1.1.1's, so a top built for release 1.1 keeps its
+  balance with release 1.2; main's layout moved by 4.4 ps at FF (section "Clocks").
 - IR drop passes sign-off's 2.4% on both rails with about half of it to spare, also as a share of 0.63 V
   (section "Static IR drop"). Power and IR are estimates because the SRAM views are typical only and their power
   is the specification's figure.

@@ -99,12 +99,44 @@ of the five), an array product (21 stages) and a depthwise lane (20 stages), all
   them behind logic), the capture endpoints 519, the SRAM inputs 366 and scan 680. Gated-to-free (325) follows
   the divergence, and the SRAM inputs were padded about 8 ps beyond need on average.
 
+What was built
+--------------
+
+- **Like stages (C1).** The free registers' 16 region drivers and the capture registers' driver are ICG gates
+  with the enable held high by a TIEHI cell and the test enable on the clones' net, on the same four branches
+  as the clones; the halving's level-1 and level-2 nodes are removed once nothing hangs on them
+  (``flow/clock_top.tcl``, ``flow/clock_regions.tcl``). The timer passes no rising edge through such a gate, so
+  the flow and the project's timing scripts read copies of the register libraries without the condition on the
+  gate's falling arc. The equivalence check's second step takes library gates as enables (it had ended
+  INCONCLUSIVE on the unmatched tied-on gates), and the scan shift of all 17 chains passes on the netlist. The
+  array's leaf clones were not matched to the leaf buffers, and the leaf groups were not changed.
+- **Capture lead (C2).** Stated at 10 ps at FF, from release 1.2's +11.7 ps of stream hold at a 14 ps lead, and
+  14 ps at SS for stages that keep 0.7 of their delay. The capture driver is a tied-on gate on its branch and
+  the balance aims at both leads. It reaches 11.9 ps at SS and only 1.4 ps at FF: its path is wire-heavy, and on
+  the branch it cannot be made earlier (fed from the root net, C10, its long wire delayed every region below).
+- **Two-corner balance (C4).** Size (ICGx3 to ICGx5, buffers for the array's drivers) and threshold flavour of
+  every region-level cell, by the least squared error against a slow and a fast target together, on nominal
+  arrivals (``flow/clock_balance.tcl``). The tree step runs it with sizes and flavours; the step before global
+  routing runs it again in a fresh session with delay buffers, and then the SRAM trim. The SRAM branches hang on
+  two SRAM roots of their own beside the root drivers, so a lifted tap loads no register's path. The top's
+  double-width rule is gone.
+- **Post-route trim (C5).** ``make trim`` sets the region-level cells' flavours on sign-off's extraction of the
+  routed layout, which a flavour change leaves exact, and undoes itself if setup falls. Sign-off's slack run is
+  then made again on its result and feeds the ECO, whose log names its inputs. On C12 and C13 it changed 2
+  cells: one flavour step moves a region further than its remaining error.
+- **Hold by class (C3).** Hold repair waits for global routing. Its aims are 5 ps plus the estimate's error
+  measured on release 1.2 (95th percentile): 18 ps at the capture registers and 6 ps at the SRAM inputs, by a
+  clock uncertainty on their clock pins for the repair alone, and 10 ps elsewhere. The power recovery's hold
+  floor is 5 ps plus its measured error, without the flow's margin. The design repair runs once more after the
+  hold repair, for the slew of its cells.
+- The power recovery stage runs after all of this, on the final tree, with its floors as before.
+
 Runs
 ----
 
 Each run rebuilt the layout from the tree step (or from global routing, where only its hook changed) with the
 flow as it then stood. The flow changes of runs C1 to C11 are described here and were not committed as code;
-C12's are commit 8c276b4. Figures are sign-off's extraction read by the clock report where a run got that far,
+C12's are commit 8c276b4, C13's commit 77c0642 and C14's commit 7ca5bea. Figures are sign-off's extraction read by the clock report where a run got that far,
 and the balance's own lines otherwise.
 
 - **C1.** Region drivers of the free and capture registers became clock gates with the enable tied on, on the
@@ -137,19 +169,80 @@ and the balance's own lines otherwise.
 - **C10.** SRAM branches on the root drivers as in release 1.2, the trim ahead of the balance, and the capture
   driver fed from the root net: its long wire and 15 lifted taps spread the regions to 257 to 330 ps. Stopped.
 - **C11.** C9 again (the same layout); stopped for C12.
-- **C12.** C9 with one lift at most. This is release 1.3's flow.
+- **C12.** C9 with one lift at most. The first release run on it failed sign-off's clock slew at TT (region 2's
+  seven registers at 77.3 ps against 60, driven straight by an RVT ICGx2) and its output slew at SS (eight of the
+  hold repair's BUFx2 cells at 346 to 348 ps against 320, each driving ten pins).
+- **C13.** C12 without the ICGx2 sizes in the balance, and with the design repair run once more after global
+  routing's hold repair (it resized six cells), commit 77c0642. The second release run on it failed sign-off's
+  output slew at SS on six other BUFx2 hold cells at 346 to 348 ps, which the power recovery had moved to RVT.
+- **C14.** C13 with the power recovery taking back any move that leaves a pin over its slew limit (it took back
+  six) and the ECO making a cell over its limit stronger (it found none), commit 7ca5bea. The tree is C13's.
 
-=================================  ============  ===========  ============  ===========  ========
-Figure, sign-off extraction        release 1.2   C3           C7            C12          target
-=================================  ============  ===========  ============  ===========  ========
-mean insertion delay at SS         271.1         259.4        265.8         267.5        275
-skew at SS / FF, capture aside     32.4 / 36.1   25.0 / 31.0  27.1 / 23.6   20.6 / 29.4  30 / 30
-cross-corner range, all registers  26.9          22.3         33.0          23.6         18
-gated minus free shift             about 9       -1.0         -2.5          -0.5         ..
-capture lead at SS / FF            28.0 / 14.0   6.3 / -0.6   15.7 / 3.4    13.0 / 2.4   14 / 10
-SRAM offsets at SS                 25.8 to 47.7  ..           -4.4 to 28.5  2.5 to 46.9  30 to 50
-hold delay cells before the ECO    2,620         ..           4,634         4,033        1,946
-=================================  ============  ===========  ============  ===========  ========
+=================================  ============  ===========  ============  ===========  ===========  ========
+Figure, sign-off extraction        release 1.2   C3           C7            C12          C13          target
+=================================  ============  ===========  ============  ===========  ===========  ========
+mean insertion delay at SS         271.1         259.4        265.8         267.5        270.3        275
+skew at SS / FF, capture aside     32.4 / 36.1   25.0 / 31.0  27.1 / 23.6   20.6 / 29.4  19.9 / 27.2  30 / 30
+cross-corner range, all registers  26.9          22.3         33.0          23.6         24.0         18
+gated minus free shift             about 9       -1.0         -2.5          -0.5         -1.7         ..
+capture lead at SS / FF            28.0 / 14.0   6.3 / -0.6   15.7 / 3.4    13.0 / 2.4   11.9 / 1.4   14 / 10
+SRAM offsets at SS                 25.8 to 47.7  ..           -4.4 to 28.5  2.5 to 46.9  0.5 to 43.4  30 to 50
+hold delay cells, flow and ECO     2,620         ..           4,634         4,034        3,783        1,946
+=================================  ============  ===========  ============  ===========  ===========  ========
 
-C12's figures are from the clock trim stage's layout, on the extraction that the stage read; the ECO and the
-power recovery stage change no clock cell.
+C12's tree figures are from the clock trim stage's layout on the extraction that the stage read, C13's from
+its final layout (the ECO and the power recovery stage change no clock cell); C7's hold cells were counted
+before the ECO.
+
+Where the tree stands
+---------------------
+
+The balance's own model against sign-off, on C13 (the clock report in a fresh session on the database written
+after global routing, with placement estimates, against sign-off's extraction of the final layout):
+
+========================================  ===============  =============  ==========
+Figure                                    balance's model  sign-off       difference
+========================================  ===============  =============  ==========
+mean at SS / FF                           270.6 / 185.9    270.3 / 187.3  0.3 / 1.4
+skew at SS / FF, capture registers aside  19.8 / 28.4      19.9 / 27.2    0.1 / 1.2
+cross-corner range, all registers         24.9             24.0           0.9
+SRAM offsets at SS                        6.8 to 41.4      0.5 to 43.4    ..
+========================================  ===============  =============  ==========
+
+The registers' tree is estimated within 1.4 ps of sign-off on skew, mean and range at both corners. The
+SRAMs are not. Inside its own session the trim set every SRAM but four within 5 ps of its aim, while a fresh
+session's estimate of the database written right after global routing reads them 6.8 to 41.4 ps ahead (C12:
+10.0 to 42.9 ps). On C12's
+final layout the fresh estimate and sign-off read the SRAM clock pins within 6 ps of each other (line buffer
+bank 1: 279.3 against 285.0 ps, late arrivals), so what misleads the trim is the same session state that put the
+tree step's own balance 21 to 34 ps off in release 1.2, not the wire model. A trim in a session of its own after
+global routing was not tried.
+
+The hold cells grew to 3,783 on C13 (4,034 on C12), 1,395 of them on the SRAM inputs by the endpoint they
+delay. Those SRAMs sit -23.1 to +25.2 ps from their registers at FF, so the repair padded their inputs, and
+sign-off then reads 27.2 ps of hold at the worst SRAM input and 89.6 ps on average: on C12 the global-route
+estimate differed from sign-off there by -25.6 to +24.8 ps (5th and 95th percentiles), too widely for a class aim
+to help. The capture registers took 777 cells at an aim of 18 ps that release 1.2's error set; on C12 the estimate
+read them 3.6 ps low instead of 11.9 ps high, so the aim was about 16 ps too high for this tree. The
+register-to-register classes fell from 1,034 to 582, gated to free from 325 to 8.
+
+Not tried: the SRAM trim in a fresh session after global routing; aims set from C12's own hold comparison; the
+array's leaf clones matched to the leaf buffers; a dedicated branch for the capture driver near its root.
+
+Release runs
+------------
+
+Two release runs, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=8`` in a fresh clone with ``build/``
+empty and the lock beside it, were started and stopped once sign-off had failed a check:
+
+- On commit 13e8370 (C12's flow), from 23:33: sign-off failed ``electrical`` (eight BUFx2 hold cells at 346 to
+  348 ps of output slew at SS against 320 ps) and ``clocks`` (77.3 ps of clock slew at TT against 60 ps at the
+  seven registers of region 2). Lock, design, structure, grid, equivalence, crossings, bench, coverage, LVS,
+  parasitics, corners, slack, exceptions, constrained and sdc had passed; the rest had not run.
+- On commit 77c0642 (C13), from 00:35, after a rebuild that gave the same final DEF as the project's checkout:
+  sign-off failed ``electrical`` on six other hold cells, which the power recovery had moved to RVT (346 to 348
+  ps). The other checks that had reported by the time it was stopped passed.
+
+The record, ``runs/signoff.csv``, was written by a run of its own with ``--record`` on C14's layout in the
+project's checkout. No release run was made on commit 7ca5bea, so release 1.3 is not cut.
+
