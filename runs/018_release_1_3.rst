@@ -241,8 +241,18 @@ empty and the lock beside it, were started and stopped once sign-off had failed 
   parasitics, corners, slack, exceptions, constrained and sdc had passed; the rest had not run.
 - On commit 77c0642 (C13), from 00:35, after a rebuild that gave the same final DEF as the project's checkout:
   sign-off failed ``electrical`` on six other hold cells, which the power recovery had moved to RVT (346 to 348
-  ps). The other checks that had reported by the time it was stopped passed.
+  ps). Lock, size, placement, design, structure, grid, crossings, equivalence, bench, coverage, parasitics,
+  slack, corners, LVS and power passed. The whole run was then killed by the system (``Killed`` in its log, at a
+  time when two other sign-off runs of the project's checkout ran beside it), before the clocks, mutants,
+  gate-level, IR and DRC checks reported, so the clock slew fix was not judged there. The project's scripts that
+  read its results then failed for want of them; the reset check, the scan shift and the equivalence check in
+  its two steps passed, and the views were written and read back, but their port-arc comparison failed on the
+  model's ``apb_paddr[3]`` setup arc at SS, 21.34 ps pessimistic against the 20 ps tolerance for ``pclk``.
 
 The record, ``runs/signoff.csv``, was written by a run of its own with ``--record`` on C14's layout in the
 project's checkout. No release run was made on commit 7ca5bea, so release 1.3 is not cut.
+
+On C14's layout, sign-off's ``electrical`` check passes (13 of 13) and so does ``clocks`` (16 of 16), clock slew at TT among it. The ECO and power recovery
+stages of commit 7ca5bea, run again on the trimmed layout, gave the same final DEF bit for bit as the run whose
+record is committed.
 
