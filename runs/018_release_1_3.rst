@@ -108,7 +108,7 @@ What was built
   (``flow/clock_top.tcl``, ``flow/clock_regions.tcl``). The timer passes no rising edge through such a gate, so
   the flow and the project's timing scripts read copies of the register libraries without the condition on the
   gate's falling arc. The equivalence check's second step takes library gates as enables (it had ended
-  INCONCLUSIVE on the unmatched tied-on gates), and the scan shift of all 17 chains passes on the netlist. The
+  with no answer on the unmatched tied-on gates; see tools/README.rst), and the scan shift of all 17 chains passes on the netlist. The
   array's leaf clones were not matched to the leaf buffers, and the leaf groups were not changed.
 - **Capture lead (C2).** Stated at 10 ps at FF, from release 1.2's +11.7 ps of stream hold at a 14 ps lead, and
   14 ps at SS for stages that keep 0.7 of their delay. The capture driver is a tied-on gate on its branch and
