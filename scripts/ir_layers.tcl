@@ -248,8 +248,10 @@ if {$worst_inst ne $signoff_place} {
 
 # LAYER SPLIT
 # The drop is proportional to the resistances at fixed cell currents, so it is the sum over layers
-# of each layer's resistance times the drop's derivative by it. Each layer's share is taken from one
-# solve with that layer's resistance raised by STEP.
+# of each layer's resistance times the drop's derivative by it. Each layer's share is taken from two
+# solves, with that layer's resistance raised and lowered by STEP (a central difference). A raise
+# alone read every share low, since the current turns away from a layer made worse: on release
+# 1.3's layout the shares at the worst VDD point summed to 96.7% of the drop.
 # LAYERS may name fewer, or none for the drop alone
 set layers {M9 V8 M8 V7 M7 V6 M6 V5 M5 V4 M4 V3 M3 V2 M2 V1 M1}
 if {[info exists ::env(LAYERS)]} {
@@ -259,9 +261,13 @@ set shares [dict create]
 foreach layer $layers {
     set_resistances $ohms $layer [expr {1.0 + $step}]
     set raised [solve $net_name $supply $::env(OUTPUT)/$net_name.raised.csv]
+    set_resistances $ohms $layer [expr {1.0 - $step}]
+    set lowered [solve $net_name $supply $::env(OUTPUT)/$net_name.raised.csv]
     foreach point [list $worst $second] {
         set inst [lindex $point 0]
-        dict set shares $inst $layer [expr {([lindex [dict get $raised $inst] 0] - [lindex $point 1]) / $step}]
+        set rise [lindex [dict get $raised $inst] 0]
+        set fall [lindex [dict get $lowered $inst] 0]
+        dict set shares $inst $layer [expr {($rise - $fall) / (2.0 * $step)}]
     }
     puts [format "Layer %s: %.3f mV at %s" $layer [dict get $shares $worst_inst $layer] $worst_inst]
 }
