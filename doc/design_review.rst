@@ -239,8 +239,9 @@ sign-off's extraction of its layout, unless a row says otherwise.
      - the stage's estimate against sign-off's extraction; sign-off setup and hold
      - done: on release 1.1.1's layout (run P1) the stage read setup within 3.2 ps and hold within 6.2 ps of
        sign-off; on release 1.2 sign-off's timing after the stage has setup +10.2 ps at SS and hold +10.4 ps at FF,
-       met at SS, TT and FF in both modes; on release 1.3 the stage read setup within 1.2 ps and hold within 7.3
-       ps of sign-off, its floors were 11.2 and 12.3 ps, and sign-off has setup +11.3 ps and hold +5.3 ps
+       met at SS, TT and FF in both modes; in the release 1.3 run the stage read setup within 4.5 ps and hold
+       within 7.1 ps of sign-off, its floors were 14.5 and 12.1 ps, and sign-off has setup +14.6 ps and hold +6.3
+       ps, met at SS, TT and FF in both modes
 
 Review of the release 1.3 clock plan
 ------------------------------------
@@ -288,7 +289,7 @@ clock tree at both corners"), with the clock report on sign-off's extraction, un
      - ``make hold-cells`` by class before and after; sign-off hold at FF in both modes
      - open: 3,783 cells (target 1,946), most of the growth on the SRAM inputs, whose SRAMs come
        after their registers at FF (offsets -23.1 to +25.2 ps), and on the capture registers; sign-off hold at FF
-       +5.3 ps
+       +6.3 ps in both modes
    * - C4. The region balance runs in the tree step's session and before the SRAM trim changes the tree.
      - medium
      - The balance runs again in a fresh session before global routing. The SRAM branches hang on SRAM roots of

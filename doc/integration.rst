@@ -4,21 +4,17 @@ Integration notes for the ASPP head
 The ASPP head is one flat hard block in ASAP7. It takes an encoder map on a 256-bit AXI4-Stream from the west,
 returns the upsampled result on a 128-bit AXI4-Stream to the east, and is programmed over APB4 from the south. It
 runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100 MHz clock. The die is
-366.768 x 262.71 um and holds 28 SRAMs and 97,366 standard cells, not counting taps, fill and decaps. Power comes
+366.768 x 262.71 um and holds 28 SRAMs and 99,208 standard cells, not counting taps, fill and decaps. Power comes
 from package bumps over the block, which land on its own M9 straps.
 
-The layout handed off is release 1.2, rebuilt by the release run from a clean checkout of commit 8c764dd (run
-record "Release 1.2: power recovery and IR margin"). It keeps release 1.1's band clock tree and adds five logic
-clock gates in the RTL, wider M8 and M9 power straps, and a stage after the ECO that moves cells with setup to
-spare to slower threshold flavours. The outline, pins, modes, scan chains and port budgets are release 1.1's. The
-release run, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see "Open items" for what stays open).
-
-Main holds the work towards release 1.3, which changes only the clock tree and its flow (run record "Release
-1.3: the gated clock tree at both corners"), and is not released: its two release runs stopped on sign-off's slew
-checks, which later commits fix, and no release run has passed on it. Sections "Clocks" and "Open items" give
-main's layout, from the project's clock report on sign-off's extraction; the other sections are release 1.2's.
-The mean clock arrival of main's layout moved by 4.4 ps at FF from release 1.2, so a top balanced to release 1.2
-must re-balance for it.
+The layout handed off is release 1.3, rebuilt by the release run from a clean checkout of commit 9c6a682 (run
+record "Release 1.3: the gated clock tree at both corners"). It keeps release 1.2's design, five logic clock
+gates in the RTL, M8 and M9 straps and power recovery stage, and changes only the clock tree and its flow: the
+free and capture registers hang on tied-on clock gates beside the gated ones, the tree is balanced at SS and FF,
+and a post-route trim sets the flavour of the region-level clock cells. The outline, pins, modes, scan chains and
+port budgets are release 1.1's. The release run, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see
+"Open items" for what stays open). The mean clock arrival moved by 4.4 ps at FF from release 1.2, so a top
+balanced to release 1.2 must re-balance (section "Clocks").
 
 Pins
 ----
@@ -66,8 +62,8 @@ Clocks
 synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
 
 The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
-main's layout (run C14 of the release 1.3 record) with sign-off's extraction of it (the ECO and the power recovery stage change no clock
-net). Skew is the spread between the earliest and the latest register.
+the release 1.3 layout with sign-off's extraction of it, in the release run (the ECO and the power recovery stage
+change no clock net). Skew is the spread between the earliest and the latest register.
 
 =======  ======  =========  ==========  =========  ==========  ========  ==================
 Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.2
@@ -273,31 +269,33 @@ landing patches of the stacked vias.
 Static IR drop
 --------------
 
-The figures in this section come from the release 1.2 run. Sign-off computes the static drop of each rail at the
+The figures in this section come from the release 1.3 run. Sign-off computes the static drop of each rail at the
 typical corner (0.70 V), with the power of the heavier of the bench's two workloads, fed at the bump points above.
 The specification asks for at most 3% per rail at 1.25 times that power, and static drop is linear in current, so
-the limit at the workload's own power is 2.4%; release 1.2 aims at 15.0 mV (2.14%).
+the limit at the workload's own power is 2.4%; releases 1.2 and 1.3 aim at 15.0 mV (2.14%).
 
 The heavier workload is a window of the bench's full 64 x 40 frame (``test=full_frame``, weights loaded at the
 100 MHz APB clock), from the array's first pixel of row 18, column 18 to its last of row 21, column 45, where
 every tap reads the map. On release 1.1.1's layout it drew 0.9 mW more than the 8 x 8 workload (``test=workload``)
-that sign-off used before. Power by kind, from ``make power-split`` on both workloads of the release run:
+that sign-off used before. Power by kind, from ``make power-split`` on both workloads' sign-off power runs in
+the release run:
 
 ==========================================  ================  =================
 Kind (mW)                                   8 x 8 workload    full frame window
 ==========================================  ================  =================
 register internal power, clock pins too     24.7              24.9
 logic internal power                        5.2               5.3
-switching of wires and pins                 12.1              12.3
-hold delay cells                            0.2               0.2
-clock network                               14.3              14.2
-SRAMs, with the specification's access      72.7              73.1
+switching of wires and pins                 12.0              12.2
+hold delay cells                            0.1               0.1
+clock network                               14.3              14.3
+SRAMs, with the specification's access      72.7              73.0
 leakage of registers and logic              0.08              0.08
 total                                       129.2             130.0
 ==========================================  ================  =================
 
 Release 1.1.1 drew 137.1 mW on the 8 x 8 workload, with 30.2 mW of register internal power and 16.0 mW in the
-clock network; the clock gates of release 1.2 took most of the difference. The 8 x 8 figures come from sign-off's
+clock network; the clock gates of release 1.2 took most of the difference, and release 1.3 draws what release
+1.2 drew. The 8 x 8 figures come from sign-off's
 power run with ``signoff/aspp_head_8x8.toml`` on the same layout.
 
 The SRAMs count at the specification's figures, each accessed every cycle, at 1.8 mW for each of the 23 SRAMs of
@@ -309,36 +307,37 @@ are estimates.
 Rail    Worst drop, 1.0x    % of 0.70 V          % of 0.63 V          Worst drop, 1.25x   % of 0.70 V, 1.25x
         (130.0 mW)          (sign-off's figure)  (estimate)           (162.6 mW)
 ======  ==================  ===================  ===================  ==================  ====================
-VDD     9.1 mV              1.30%                1.45%                11.4 mV             1.63%
-VSS     8.6 mV              1.23%                1.36%                10.7 mV             1.53%
+VDD     9.5 mV              1.36%                1.51%                11.9 mV             1.70%
+VSS     9.0 mV              1.28%                1.43%                11.2 mV             1.60%
 limit   15.0 mV (aim)       2.4%                                                          3%
 ======  ==================  ===================  ===================  ==================  ====================
 
 Both rails pass with about half of release 1.1.1's drop (15.6 and 16.7 mV), also as a share of the slow corner's
-0.63 V.
+0.63 V; release 1.2 dropped 9.1 and 8.6 mV.
 
 The same millivolts taken as a share of the slow corner's 0.63 V are an estimate that mixes the typical corner's
 current with the slow corner's supply; sign-off has not computed the drop at 0.63 V.
 
-Where the worst drop lies (release 1.2 run):
+Where the worst drop lies (release 1.3 run):
 
-- VDD: 9.1 mV at (279.3, 138.0) um, at a leaf buffer of region 11 over the dot-product array's half of the band.
-- VSS: 8.6 mV at (235.2, 118.3) um, at an array leaf buffer of region 8, between the VDD bumps at (225, 125) and
-  (275, 125).
+- VDD: 9.5 mV at (307.2, 158.5) um, at the array's region driver ``clock_array_14`` over the dot-product
+  array's half of the band.
+- VSS: 9.0 mV at (59.3, 129.1) um, at the SRAM root tap ``clock_sram_tap_5`` at the west end of the band, where
+  five of the tree's tap and branch buffers stand within 10 um.
 
-Each rail's drop still peaks near the other rail's bumps, where the array's current is highest. In release 1.1.1
-M9 and M8 carried 54 to 59% of the worst drop; with the wider straps they carry 37 to 45% of it, and no single
-layer more than 28% (``make ir-layers`` on the release run: M9 2.1 mV, M8 1.4 mV and M2 1.4 mV of the 9.1 mV on
-VDD, and M9 2.4 mV and M8 1.4 mV of the 8.6 mV on VSS).
+With the wider straps of release 1.2, M9 and M8 carry 34 to 41% of the drop at the VDD points and at the second
+VSS point (``make ir-layers`` on the release run's layout: M9 2.0 mV, M8 1.3 mV and M2 1.7 mV of the 9.5 mV on
+VDD). At the worst VSS point M2 to M5 and their vias carry 5.1 mV of the 9.0 mV and M9 0.9 mV: the crowding of
+the clock cells there, not the straps, sets it.
 
 ``make ir-maps`` draws the maps into ``build/ir_maps`` from the ``ir`` folder of a sign-off run, by default the
 whole run's (``IR_MAPS_INPUT`` picks another, and ``IR_MAPS_RUN`` names it in the titles), and ``make ir-layers``
 splits the drop at each rail's two worst points by layer.
 
-.. image:: ../runs/017_ir_vdd.png
+.. image:: ../runs/018_ir_vdd.png
    :width: 640
 
-.. image:: ../runs/017_ir_vss.png
+.. image:: ../runs/018_ir_vss.png
    :width: 640
 
 Routing over the block
@@ -354,8 +353,8 @@ Views and how to rebuild them
 
 ``make views`` writes the hand-off views of a routed layout into ``build/views/``. By default it reads the layout
 after the power recovery stage, the one judged, and ``VIEW_LAYOUT`` names any other folder that holds ``1_2_yosys.v`` and
-``6_final.{def,gds,odb}``. The figures in this section come from the views of the release 1.2 layout, built and
-read back by the release 1.2 run.
+``6_final.{def,gds,odb}``. The figures in this section come from the views of the release 1.3 layout, built and
+read back by the release 1.3 run.
 
 =====================================  ====================================================================
 File                                   Contents
@@ -377,9 +376,12 @@ File                                   Contents
 ``port_arcs.rst``                      the port-arc comparison below
 =====================================  ====================================================================
 
-Each timing model is written in a session of its own with that corner's libraries alone. The clock ports are left
+Each timing model is written in a session of its own with that corner's libraries alone, so the FF model carries
+FF delays: its clock-to-output arcs match the block's own FF timing within 0.5 ps. The clock ports are left
 undriven there, so that the top counts its own clock driver once, and the data inputs keep the BUFx2 driver under
-which the block was closed. The setup and hold arcs carry the block's 5% derates, but the clock to output arcs do
+which the block was closed. Written a second time on the release 1.3 layout from constraints without any
+driving cell (``make views`` with the model constraints' ``set_driving_cell`` line left out, at commit
+9c6a682), the four models came out byte for byte the same, so a data input's driver enters no arc. The setup and hold arcs carry the block's 5% derates, but the clock to output arcs do
 not, so the top must keep its usual 5% cell derate on the block's instance and set no check derate on it. The
 models inherit the SRAMs' typical-only timing (the constraints derate the SRAMs twice as much as the cells), so
 paths through the SRAMs are estimates at SS and FF too.
@@ -411,30 +413,36 @@ has two inputs on the port's signal, and the layout tool read it 5.1 ps faster a
 with the inputs taken one by one (``tools/model_timing.tcl``), and the comparison passes on the release 1.1
 layout (``make views`` at commit 6481c17) and on the release 1.2 layout in its release run. A top timed by a tool that takes such inputs together reads the
 block's hold on ``m_axis_tready`` up to about 6 ps worse than sign-off did. The APB inputs pass the bridge's
-decode logic to several registers; the model is up to 18.7 ps pessimistic there on setup, inside the 20 ps
-tolerance of ``pclk``, and up to 6.8 ps optimistic on hold, under the 8 ps hold uncertainty.
+decode logic to several registers. On the release 1.3 layout the comparison fails on one port, ``apb_paddr[3]``:
+the model's setup arc is 21.34 ps pessimistic at SS, against the 20 ps tolerance of ``pclk``, and its hold arc is
+8.9 ps optimistic at SS and 6.8 ps at FF. That port's net is long (15.5 fF, with 105 ps of slew at SS behind the
+BUFx2 driver); the cause inside the model was not found. A top that times ``apb_paddr[3]`` from the model reads its hold up to 6.8 ps better at FF than the
+block's own timing does, under the 8 ps hold uncertainty of ``pclk``; it should keep that uncertainty or time
+the port flat.
 
-Model minus block on the release 1.2 layout, smallest to largest over the group's ports (ps):
+Model minus block on the release 1.3 layout, smallest to largest over the group's ports (ps):
 
 =============  =====  ==============  ==============  ==============  ==============
 Ports          Check  func SS         func FF         shift SS        shift FF
 =============  =====  ==============  ==============  ==============  ==============
-input stream   setup  -0.1 to -0.0    -0.1 to -0.0    -0.5 to -0.0    -0.2 to -0.0
+input stream   setup  -0.1 to -0.0    -0.2 to -0.1    -0.1 to -0.0    -0.2 to -0.1
 input stream   hold   +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2
-stream ready   max    +0.5 to +0.5    +0.4 to +0.4    +0.5 to +0.5    +0.4 to +0.4
-stream ready   min    -0.1 to -0.1    +0.1 to +0.1    -0.1 to -0.1    +0.1 to +0.1
-output stream  max    +0.3 to +0.4    +0.2 to +0.5    +0.3 to +0.4    +0.2 to +0.5
-output stream  min    -0.1 to -0.0    -0.1 to +0.1    -0.1 to -0.0    -0.1 to +0.1
-output ready   setup  +0.0 to +0.0    -0.1 to -0.1    +0.0 to +0.0    -0.5 to -0.5
-output ready   hold   +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1
-APB inputs     setup  -0.0 to +18.7   -0.1 to +8.1    -0.0 to +18.7   -0.1 to +8.1
-APB inputs     hold   -6.8 to +0.1    -6.1 to +0.2    -6.8 to +0.1    -6.1 to +0.2
-APB outputs    max    -0.0 to +0.5    +0.0 to +0.3    -0.0 to +0.5    +0.0 to +0.3
-APB outputs    min    -0.1 to +0.2    -0.0 to +0.2    -0.1 to +0.2    -0.0 to +0.2
-resets         setup  +0.9 to +3.1    +1.0 to +2.8    none            none
-resets         hold   -2.1 to -0.5    -1.7 to -0.5    none            none
-test           setup  -0.0 to +0.4    -0.1 to +0.4    -0.0 to +0.4    -0.1 to +0.4
-test           hold   -0.3 to +0.2    -0.3 to +0.1    -0.3 to +0.2    -0.3 to +0.1
+stream ready   max    +0.6 to +0.6    +0.4 to +0.4    +0.6 to +0.6    +0.4 to +0.4
+stream ready   min    -0.4 to -0.4    +0.1 to +0.1    -0.4 to -0.4    +0.1 to +0.1
+output stream  max    +0.4 to +0.5    +0.3 to +0.5    +0.4 to +0.5    +0.3 to +0.5
+output stream  min    -0.2 to -0.1    -0.1 to +0.2    -0.2 to -0.1    -0.1 to +0.2
+output ready   setup  +0.0 to +0.0    -0.2 to -0.2    -1.1 to -1.1    -0.4 to -0.4
+output ready   hold   +0.1 to +0.1    +0.2 to +0.2    -0.1 to -0.1    +0.2 to +0.2
+APB inputs     setup  -0.1 to +21.3   -0.1 to +8.4    -0.1 to +21.3   -0.1 to +8.4
+APB inputs     hold   -8.9 to +0.1    -6.8 to +0.2    -8.9 to +0.1    -6.8 to +0.2
+APB outputs    max    -0.2 to +0.5    +0.0 to +0.3    -0.2 to +0.5    +0.1 to +0.3
+APB outputs    min    -0.4 to +0.1    +0.0 to +0.2    -0.4 to +0.1    +0.0 to +0.2
+resets         setup  +0.5 to +5.5    +0.8 to +4.0    none            none
+resets         hold   -4.0 to -0.4    -3.2 to -0.4    none            none
+test           setup  -0.1 to +0.4    -0.2 to +0.2    -0.1 to +0.4    -0.2 to +0.2
+test           hold   -0.4 to +0.2    -0.2 to +0.2    -0.4 to +0.2    -0.2 to +0.2
+test           max    none            none            +0.2 to +0.9    +0.1 to +0.6
+test           min    none            none            -0.3 to +0.6    +0.0 to +0.3
 =============  =====  ==============  ==============  ==============  ==============
 
 "none" marks ports that the mode holds constant (scan outputs in func, resets in shift).
@@ -442,23 +450,22 @@ test           hold   -0.3 to +0.2    -0.3 to +0.1    -0.3 to +0.2    -0.3 to +0
 Open items and estimates
 ------------------------
 
-- Main's layout for release 1.3 is not released (see the run record): its tree meets the skew (19.9 ps at SS,
-  27.2 ps at FF) and the mean (270.3 ps) but not the cross-corner range (24.0 ps against 18), 11 SRAMs are
-  clocked 0.5 to 27.2 ps ahead against 30 to 50 ps, and it has 3,783 hold delay cells against 1,946.
-- The release 1.2 run passed sign-off on the release layout in both modes, with +10.2 ps of setup at SS and
-  +10.4 ps of hold at FF at the worst, and no ECO cell. The project's clock report fails at SS on two SRAM
-  offsets (25.8 and 28.2 ps, against 30 to 50), and its comparison fails on the skew (32.4 ps at SS, 36.1 ps at
-  FF, against 30) and the cross-corner range (26.9 ps, against 18); the hold delay cells (2,620) exceed release
-  1.1's 1,946. Sign-off's own clock, port skew and hold checks pass.
-- Release 1.2's mean clock arrival is within 3 ps of release 1.1.1's, so a top built for release 1.1 keeps its
-  balance with release 1.2; main's layout moved by 4.4 ps at FF (section "Clocks").
+- The release 1.3 run passed sign-off on the release layout in both modes, with +14.6 ps of setup at SS and
+  +6.3 ps of hold at FF at the worst, and no ECO cell on the stream. The tree meets the skew (19.9 ps at SS,
+  27.2 ps at FF, against 30) and the mean (270.3 ps, against 275), but not the cross-corner range (24.0 ps
+  against 18); 11 SRAMs are clocked 0.5 to 27.2 ps ahead against 30 to 50 ps, and the layout has 3,783 hold
+  delay cells against 1,946. Sign-off's own clock, port skew, clock slew and hold checks pass.
+- The mean clock arrival moved by 4.4 ps at FF from release 1.2 (191.7 to 187.3 ps), so a top balanced to
+  release 1.2 must re-balance; release 1.2's was within 3 ps of release 1.1.1's (section "Clocks").
+- The timing model's ``apb_paddr[3]`` arcs differ from the block's own timing beyond the comparison's tolerance
+  (section "Views and how to rebuild them").
 - IR drop passes sign-off's 2.4% on both rails with about half of it to spare, also as a share of 0.63 V
   (section "Static IR drop"). Power and IR are estimates because the SRAM views are typical only and their power
   is the specification's figure.
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
-- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.2 layout passed the release run's
-  draw; release 1.1's passed four further seeds (run record of release 1.1), and no further seed was drawn on
-  release 1.2.
+- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.3 layout passed the release run's
+  draw, as release 1.2's did; release 1.1's passed four further seeds (run record of release 1.1), and no further
+  seed was drawn on release 1.2 or 1.3.
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.

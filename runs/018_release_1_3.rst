@@ -250,9 +250,141 @@ empty and the lock beside it, were started and stopped once sign-off had failed 
   model's ``apb_paddr[3]`` setup arc at SS, 21.34 ps pessimistic against the 20 ps tolerance for ``pclk``.
 
 The record, ``runs/signoff.csv``, was written by a run of its own with ``--record`` on C14's layout in the
-project's checkout. No release run was made on commit 7ca5bea, so release 1.3 is not cut.
+project's checkout (commit d54b86c), since sign-off refuses ``--record`` in a release run. On C14's layout,
+sign-off's ``electrical`` check passes (13 of 13) and so does ``clocks`` (16 of 16), clock slew at TT among it.
 
-On C14's layout, sign-off's ``electrical`` check passes (13 of 13) and so does ``clocks`` (16 of 16), clock slew at TT among it. The ECO and power recovery
-stages of commit 7ca5bea, run again on the trimmed layout, gave the same final DEF bit for bit as the run whose
-record is committed.
+The release run
+---------------
 
+A third run, on commit 9c6a682 (tag ``release-1.3``), ``make signoff SIGNOFF_ARGS=--release SIGNOFF_CORES=8``
+in a fresh clone with ``build/`` linked to an empty folder and the specification's lock beside the clone, with
+no other run beside it, started at 03:51 and rebuilt the block from synthesis to GDS by 03:59, the trim, ECO
+and power recovery by 04:16; sign-off ended at 05:07 and the project's scripts at 06:15. The routed DEF and the final DEF are the same files, bit for bit, as C14's in the
+project's checkout (final DEF 2221d829), so the record run's figures are the release layout's. The trim changed
+2 cells, the ECO added 1 delay cell (on an endpoint that is not a stream input) and no stream cell, and the
+power recovery (floors 14.5 ps of setup and 12.1 ps of hold, from its largest estimate errors of 4.5 and 7.1
+ps) moved 20,344 cells to slower flavours and took 339 moves back, 6 of them for slew. Sign-off gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 388 s
+    PASS  slack        36 of 36 items passed, 391 s
+    PASS  clocks       16 of 16 items passed, 1351 s
+        slew/func/TT  55.837 ps (at most 60); 0 of 19019 pins over
+    PASS  power        4 of 4 items passed, 2064 s
+        total  130 mW on the run test=full_frame +load_period_ns=10, mode func, corner TT
+    PASS  ir           2 of 2 items passed, 2366 s
+        drop/VDD  1.3623 % (at most 2.4), 9.54 mV at clock_array_14 (307.152, 158.49)
+        drop/VSS  1.2827 % (at most 2.4), 8.98 mV at clock_sram_tap_5 (59.346, 129.06)
+    PASS  gatesim      22 of 22 items passed, 2597 s
+    PASS  drc          3 of 3 items passed, 2991 s
+    PASS  mutants      2 of 2 items passed, 3037 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS aspp_head: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Worst slack in both modes: setup +14.6 ps at SS (func), hold +6.3 ps at FF (a stream input), hold +15.1 ps and
+setup +85.6 ps at TT. The surviving mutants are release 1.2's four (2, 22, 107 and 109).
+
+==========================================  =======================  =======================  ===============  ====
+Figure                                      Release 1.2              Release 1.3              Target           Met?
+==========================================  =======================  =======================  ===============  ====
+skew at SS / FF, capture registers aside    32.4 / 36.1 ps           19.9 / 27.2 ps           30 ps            yes
+cross-corner range, all registers           26.9 ps                  24.0 ps                  18 ps            no
+capture registers' shift, SS to FF          ..                       -10.6 ps                 reported
+SRAM clock offsets at SS                    25.8 to 47.7 ps          0.5 to 43.4 ps           30 to 50 ps      no
+SRAM clock offsets at FF                    ..                       -23.1 to +25.2 ps        reported
+mean insertion delay SS / FF                271.1 / 191.7 ps         270.3 / 187.3 ps         275 ps at SS     yes
+balance's skew and mean against sign-off    8 to 9 ps apart          within 1.4 ps            3 ps             yes
+stream setup SS / hold FF, ECO cells        +29.4 / +11.7 ps, 0      +14.8 / +6.3 ps, 0       5 / 5 ps, 50     yes
+hold delay cells, flow + ECO                2,620 + 0                3,782 + 1                1,946            no
+clock network power, 8 x 8                  14.3 mW                  14.3 mW                  14.8 mW          yes
+total power, 8 x 8 workload                 129.2 mW                 129.2 mW                 132 mW           yes
+total power, full frame window              130.0 mW                 130.0 mW                 beside it
+static drop VDD / VSS, full frame           9.1 / 8.6 mV             9.5 / 9.0 mV             15.0 mV          yes
+worst setup SS / hold FF, both modes        +10.2 / +10.4 ps         +14.6 / +6.3 ps          +10 / +5 ps      yes
+setup / hold at TT                          +83.8 / +19.7 ps         +85.6 / +15.1 ps         met              yes
+SLVT share                                  4.9% of 98,029           4.6% of 99,208           32%              yes
+throughput, DRC                             384 cycles, none         384 cycles, none         384, none        yes
+coverage, lines / branches                  99.811 / 99.704%         99.811 / 99.704%         1.2 or better    yes
+mutants caught                              28 of 30, 18 of 20       28 of 30, 18 of 20       1.2 or better    yes
+==========================================  =======================  =======================  ===============  ====
+
+The tree figures are the clock report's on sign-off's extraction, in the release run. The 8 x 8 figures are
+sign-off's power run with ``signoff/aspp_head_8x8.toml`` on the release layout (``make power-8x8`` in the release
+run: 129.2 mW). The hold cells are ``make hold-cells``: 1,394 on the SRAM inputs, 777 on the capture registers,
+556 between registers, 393 on scan inputs and 662 on other logic endpoints, with the ECO's one cell on an SRAM
+input.
+
+The project's scripts in the release run, which ended with exit 2 on the listed misses:
+
+====================================  ==========================================================================
+Script                                Result
+====================================  ==========================================================================
+four-state reset check                RESET-X PASS
+floorplan and scan check              passed, at the floorplan (62.6%) and after placement (62.9%)
+Vt mix                                VT-MIX PASS: SLVT 4.6% of 99,208 cells, limit 32%
+grid share                            5.5% of the M2 to M7 track length
+clock report, SS                      FAIL: 11 SRAMs under 30 ps ahead (the line buffer's banks 0 to 3 and 10 to
+                                      16, 0.5 to 27.2 ps)
+clock report, FF                      PASS
+clock comparison                      FAIL: cross-corner range 24.0 ps, above 18 ps; skew and mean pass
+clock power                           PASS: 14.288 mW against sign-off's 14.288 mW
+hold delay cells                      FAIL: 3,783 in all, above 1,946
+power split                           PASS: 130.0 mW by unit and by kind against sign-off's 130.0 mW
+IR layer split                        VSS PASS; VDD FAIL: the shares at ``clock_array_14`` summed to 9.22 mV
+                                      against the drop of 9.54 mV (96.7%, against a 3% tolerance)
+power window                          PASS: the configuration holds the measured window
+8 x 8 power run                       PASS: 129.2 mW (``signoff/aspp_head_8x8.toml``)
+scan shift                            SCAN-SHIFT PASS: 17 chains
+equivalence, two steps                both steps EQUIVALENT (placed netlist against the RTL, final against placed)
+views, readback, port arcs            READ-LEF, READ-GDS and READ-SDC PASS; PORT-ARCS FAIL on ``apb_paddr[3]``
+                                      setup at SS, +21.34 ps against the 20 ps tolerance of ``pclk``
+IR maps                               both rails drawn (``runs/018_ir_vdd.png``, ``runs/018_ir_vss.png``)
+====================================  ==========================================================================
+
+The IR layer split took each layer's share from one solve with that layer's resistance raised by 5%, which
+reads every share low, since the current turns away from the layer made worse; the sums at the four points
+were 96.7 to 99.2% of the drop. The script now takes a central difference (raised and lowered by 5%, commit
+c27557c), and ``make ir-layers`` from that commit, on the release run's layout and sign-off run, gives (mV):
+
+=====  ==============================  ========  ======  ======  ======  ======  ===============
+Rail   Point                           Drop      M9      M8      M2      M1      V2 to V4 and M5
+=====  ==============================  ========  ======  ======  ======  ======  ===============
+VDD    ``clock_array_14``              9.54 mV   2.00    1.28    1.72    1.19    1.01
+VDD    leaf of region 11               8.69 mV   2.13    1.47    1.06    0.73    1.05
+VSS    SRAM tap ``clock_sram_tap_5``   8.98 mV   0.86    0.46    1.71    1.10    3.37
+VSS    ``clock_array_14``              8.73 mV   2.25    1.31    1.15    0.80    0.95
+=====  ==============================  ========  ======  ======  ======  ======  ===============
+
+The shares sum to 99.9 to 100.3% of the drop at the four points. At the VDD points and the second VSS point M9
+and M8 carry 34 to 41% of the drop, as in release 1.2 (37 to 45%). The worst VSS point is new: it lies at the west end of
+the band among the SRAM roots' tap buffers (``clock_sram_tap_0``, ``_1``, ``_4`` and ``_5`` and
+``clock_gated_branch_0``, five BUFx12f cells within 10 um, 0.85 mA in all), where M2 to M5 and their vias
+carry 5.1 mV of the 8.98 mV and M9 only 0.86 mV: a local crowding of the clock cells that release 1.3 added,
+not the straps.
+
+The port-arc miss is the one of the second release run, on the same arc and by the same 21.34 ps: the model's
+setup arc of ``apb_paddr[3]`` is pessimistic at SS and its hold arc 8.9 ps optimistic at SS and 6.8 ps at FF.
+The port's net is long (15.5 fF, with 105 ps of slew at SS behind the constraints' BUFx2 driver); whether
+that is the cause inside the model writer was not found out. The models were written a second time on C14's layout from constraints without any driving cell, and
+came out byte for byte the same, so the data inputs' driver enters no arc; each model is written in a session
+with its own corner's libraries alone, and the FF models' clock-to-output arcs match the block's own FF timing
+within 0.5 ps.
+
+.. image:: 018_final.png
+   :width: 480
+
+.. image:: 018_ir_vdd.png
+   :width: 640
+
+.. image:: 018_ir_vss.png
+   :width: 640
+
+What is met and what is not
+---------------------------
+
+Met at sign-off on the release layout: the skew at both corners, the mean, the balance's agreement with sign-off,
+the stream with no ECO cell, clock and total power, the static drop, the worst setup and hold in both modes at
+SS, TT and FF, the Vt mix, throughput and DRC; bench, coverage and mutants at release 1.2's figures, equivalence
+in two steps, the 17-chain scan shift and the reset check. Missed, each after more than three attempts (runs C1
+to C14) and listed in ``signoff/pending``: the cross-corner range (24.0 ps against 18), 11 SRAM offsets at SS,
+the hold delay cells (3,783 against 1,946), and the views' port-arc comparison on one APB arc.

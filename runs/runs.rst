@@ -14,10 +14,10 @@ each rebuilt in a clean checkout. Run P1 is the power recovery stage on B7's lay
 sign-off's timing run on it. Run W1 has release 1.2's power grid on release 1.1.1's RTL, and G1 to G9 the gated
 RTL with the band tree's balance settings of each run. W1 is sign-off's timing of its layout after the stream ECO,
 G1 and G8 that of the layout before the ECO, and G9's first row is sign-off's record run on its final layout. The release 1.2 row is the whole
-sign-off run with the release bars on G9's flow, rebuilt in a clean checkout. Runs C1 to C12 build release 1.3's
-tree with like stages; C3 and C7 are sign-off's timing run on their layouts before the ECO, and C12's row is
-sign-off's record run on its final layout. The release 1.3 row is the whole sign-off run with the release bars on
-C12's flow, rebuilt in a clean checkout.
+sign-off run with the release bars on G9's flow, rebuilt in a clean checkout. Runs C1 to C14 build release 1.3's
+tree with like stages; C3 and C7 are sign-off's timing run on their layouts before the ECO, and C12's and C14's rows
+are sign-off's record run on their final layouts. The release 1.3 row is the whole sign-off run with the release
+bars on C14's flow (commit 9c6a682), rebuilt in a clean checkout.
 
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
@@ -73,4 +73,6 @@ G9   `017_release_1_2.rst`                 release 1.2     +10.2     0         +
 C3   `018_release_1_3.rst`                 sign-off        +12.6     0         -3.9      ..        ..     ..        94,999
 C7   `018_release_1_3.rst`                 sign-off        +16.0     0         -0.3      ..        ..     ..        94,999
 C12  `018_release_1_3.rst`                 sign-off        +11.3     0         +5.3      ..        ..     ..        94,999
+C14  `018_release_1_3.rst`                 sign-off        +14.6     0         +6.3      ..        ..     ..        94,999
+C14  `018_release_1_3.rst`                 release 1.3     +14.6     0         +6.3      ..        0      99,208    94,999
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
