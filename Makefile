@@ -347,12 +347,15 @@ slack-histogram:
 	done; exit $$status
 
 # PICTURES
-# The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement
+# The judged layout by default; PICTURE_DEF=$(RESULTS)/3_place.odb.def draws the placement.
+# Pictures name the run that made the layout by its commit, or by PICTURE_RUN, never by a folder
 PICTURE_DEF = $(LAYOUT)/6_final.def
-PICTURE_RESOLUTION = 0.25
+PICTURE_RESOLUTION = 0.5
+PICTURE_RUN = commit $(shell git -C $(PROJECT_ROOT) describe --always --dirty --abbrev=7 --exclude '*' 2>/dev/null || echo unknown)
 picture:
 	DEF=$(PICTURE_DEF) PNG=$(BUILD)/layout.png RESOLUTION=$(PICTURE_RESOLUTION) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init $(PROJECT_ROOT)/scripts/picture.tcl
+	python3 $(PROJECT_ROOT)/scripts/caption_picture.py $(BUILD)/layout.png --title "Layout" --run "$(PICTURE_RUN)"
 
 # Clock tree of clk, drawn from the layout's clock nets
 .PHONY: clock-picture
@@ -361,7 +364,7 @@ CLOCK_PICTURE_TABLE = $(BUILD)/clock_tree.tsv
 clock-picture:
 	@mkdir -p $(BUILD)
 	DATABASE=$(CLOCK_PICTURE_DATABASE) OUTPUT=$(CLOCK_PICTURE_TABLE) $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/clock_tree.tcl
-	python3 $(PROJECT_ROOT)/scripts/clock_tree_picture.py $(CLOCK_PICTURE_TABLE) $(BUILD)/clock_tree.png
+	python3 $(PROJECT_ROOT)/scripts/clock_tree_picture.py $(CLOCK_PICTURE_TABLE) $(BUILD)/clock_tree.png --run "$(PICTURE_RUN)"
 
 FORCE:
 

@@ -373,6 +373,9 @@ within 0.5 ps.
 .. image:: 018_final.png
    :width: 480
 
+.. image:: 018_clock_tree.png
+   :width: 640
+
 .. image:: 018_ir_vdd.png
    :width: 640
 

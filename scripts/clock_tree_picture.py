@@ -18,7 +18,7 @@ TOP_KINDS = {"port", "trunk", "top", "region", "gated", "sram"}
 PIXELS_PER_UM = 3.0
 MARGIN_LEFT = 50
 MARGIN_RIGHT = 50
-MARGIN_TOP = 40
+MARGIN_TOP = 58
 MARGIN_BOTTOM = 74
 TEXT_SCALE = 2
 TOP_WIDTH = 3
@@ -125,7 +125,7 @@ def draw_lines(canvas, segments, colour, width):
             canvas.pixels[rows[inside], columns[inside]] = colour
 
 
-def draw(edges, die, macros, path):
+def draw(edges, die, macros, path, run):
     plot_width = round(die[2] * PIXELS_PER_UM)
     plot_height = round(die[3] * PIXELS_PER_UM)
     canvas = Canvas(MARGIN_LEFT + plot_width + MARGIN_RIGHT, MARGIN_TOP + plot_height + MARGIN_BOTTOM)
@@ -165,8 +165,9 @@ def draw(edges, die, macros, path):
     levels = max(edge[0] for edge in edges) + 1
     registers = sum(1 for edge in edges if edge[6] == "register")
     srams = sum(1 for edge in edges if edge[6] == "sram")
-    canvas.text(MARGIN_LEFT, 12, f"Clock tree of clk: {levels} levels, {registers} registers, {srams} SRAMs, "
+    canvas.text(MARGIN_LEFT, 10, f"Clock tree of clk: {levels} levels, {registers} registers, {srams} SRAMs, "
                                  f"die {die[2]:g} x {die[3]:g} um")
+    canvas.text(MARGIN_LEFT, 30, f"from the layout of {run}")
 
     x = MARGIN_LEFT
     y = bottom + 16
@@ -200,7 +201,11 @@ def main():
     parser = argparse.ArgumentParser(description="Picture of the clk tree from the clock tree table.")
     parser.add_argument("table", type=Path, help="edges and outlines, as the clock tree script writes them")
     parser.add_argument("picture", type=Path, help="PNG to write")
+    parser.add_argument("--run", required=True, help="name of the run that made the layout, for the title")
     arguments = parser.parse_args()
+    if not arguments.run.strip():
+        print("CLOCK-PICTURE FAIL: the run is not named")
+        return 1
 
     try:
         edges, die, macros = read_tables(arguments.table)
@@ -208,7 +213,7 @@ def main():
         print(f"CLOCK-PICTURE FAIL: {failure}")
         return 1
     arguments.picture.unlink(missing_ok=True)
-    width, height = draw(edges, die, macros, arguments.picture)
+    width, height = draw(edges, die, macros, arguments.picture, arguments.run)
     print(f"Wrote {arguments.picture}: {width} x {height} px, {len(edges)} edges, {len(macros)} macros")
     return 0
 
