@@ -277,8 +277,8 @@ the limit at the workload's own power is 2.4%; releases 1.2 and 1.3 aim at 15.0 
 The heavier workload is a window of the bench's full 64 x 40 frame (``test=full_frame``, weights loaded at the
 100 MHz APB clock), from the array's first pixel of row 18, column 18 to its last of row 21, column 45, where
 every tap reads the map. On release 1.1.1's layout it drew 0.9 mW more than the 8 x 8 workload (``test=workload``)
-that sign-off used before. Power by kind, from ``make power-split`` on both workloads' sign-off power runs in
-the release run:
+that sign-off used before. Power by kind, from ``make power-split`` on the release run's two sign-off power
+runs (the full frame's split in the release run, the 8 x 8 workload's afterwards at commit 9c6a682):
 
 ==========================================  ================  =================
 Kind (mW)                                   8 x 8 workload    full frame window
