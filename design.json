@@ -72,6 +72,7 @@
       "+test=full_frame",
       "+test=sizes",
       "+test=malformed",
+      "+test=frame_starts",
       "+test=backpressure",
       "+test=apb",
       "+test=reset_core",

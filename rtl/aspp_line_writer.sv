@@ -48,8 +48,10 @@ module aspp_line_writer (
   localparam logic [6:0] SLOTS = 7'd40;
 
   // FRAME STATE
+  logic         in_frame;       // the frame's first pixel is taken and its last is not
   logic         closing;        // open frame is being completed with zeros
-  logic         start_pending;  // head beat is the first pixel of the open frame
+  logic         start_pending;  // head beat is a frame start whose frame is loaded, waiting for its pixel's slot
+  logic         start_early;    // that frame start completed the previous frame with zeros
   logic         pad_row;
   logic         discard;
   logic [5:0]   x;
@@ -93,7 +95,8 @@ module aspp_line_writer (
   logic         count_dropped;
   logic         long_end;
   logic         early;
-  logic         open_frame;
+  logic         load_frame;
+  logic         start_taken;
   logic         fill_data;
   logic         fill_zero;
   logic         fill;
@@ -110,22 +113,28 @@ module aspp_line_writer (
                       & (~frame_end | (sums_ready & ~sums_hold))
                       & (~frame_begin | ~sums_hold);
 
+  // A frame start is settled when it is taken: it opens its frame, counts in FRAMES_IN and, where
+  // it completed the frame before, in EARLY_STARTS; or it is dropped and counted as DROPPED alone
   always_comb begin
     drop = 1'b0;
     count_dropped = 1'b0;
     long_end = 1'b0;
     early = 1'b0;
-    open_frame = 1'b0;
+    load_frame = 1'b0;
     fill_data = 1'b0;
     fill_zero = 1'b0;
     if (~enable) begin
+      // Beats still waiting are dropped, a frame start among them too
       drop = in_valid;
       count_dropped = in_valid;
-      fill_zero = frame_open & closing & fill_allowed;
+      fill_zero = in_frame & closing & fill_allowed;
     end
-    else if (~frame_open) begin
+    else if (start_pending) begin
+      fill_data = in_valid & fill_allowed;
+    end
+    else if (~in_frame) begin
       if (in_valid & head_start) begin
-        open_frame = (in_flight != 2'd2);
+        load_frame = (in_flight != 2'd2);
       end
       else if (in_valid) begin
         drop = 1'b1;
@@ -140,7 +149,8 @@ module aspp_line_writer (
         count_dropped = 1'b1;
       end
     end
-    else if (in_valid & head_start) begin
+    else if (in_valid & head_start & ~(pad_row & last_row)) begin
+      // The zeros of a short last row end the frame, so a frame start there waits for them
       early = 1'b1;
     end
     else if (pad_row) begin
@@ -157,13 +167,18 @@ module aspp_line_writer (
 
   assign fill = fill_data | fill_zero;
   assign in_ready = drop | fill_data;
+  assign start_taken = fill_data & start_pending;
+
+  // STATUS.FRAME_OPEN: from the frame start's turn at the head to the frame's last pixel
+  assign frame_open = in_frame | start_pending;
 
   // FRAME CONTROL
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      frame_open <= 1'b0;
+      in_frame <= 1'b0;
       closing <= 1'b0;
       start_pending <= 1'b0;
+      start_early <= 1'b0;
       pad_row <= 1'b0;
       discard <= 1'b0;
       x <= 6'd0;
@@ -179,8 +194,7 @@ module aspp_line_writer (
         start_pending <= 1'b0;
       end
 
-      if (open_frame) begin
-        frame_open <= 1'b1;
+      if (load_frame) begin
         start_pending <= 1'b1;
         closing <= 1'b0;
         pad_row <= 1'b0;
@@ -193,8 +207,19 @@ module aspp_line_writer (
         camera <= in_user[2:1];
       end
 
-      if (frame_open & (~enable | early)) begin
+      if (start_taken) begin
+        in_frame <= 1'b1;
+      end
+
+      if (in_frame & (~enable | early)) begin
         closing <= 1'b1;
+      end
+
+      if (early) begin
+        start_early <= 1'b1;
+      end
+      else if (~enable | start_taken) begin
+        start_early <= 1'b0;
       end
 
       if (long_end) begin
@@ -207,7 +232,7 @@ module aspp_line_writer (
           pad_row <= 1'b0;
           if (last_row) begin
             y <= 6'd0;
-            frame_open <= 1'b0;
+            in_frame <= 1'b0;
             closing <= 1'b0;
             discard <= 1'b0;
           end
@@ -226,10 +251,10 @@ module aspp_line_writer (
         end
       end
 
-      if (open_frame & ~frame_retired) begin
+      if (start_taken & ~frame_retired) begin
         in_flight <= in_flight + 2'd1;
       end
-      else if (frame_retired & ~open_frame) begin
+      else if (frame_retired & ~start_taken) begin
         in_flight <= in_flight - 2'd1;
       end
     end
@@ -249,15 +274,16 @@ module aspp_line_writer (
       error_short_row <= fill_data & in_last & ~last_column;
       error_long_row <= long_end;
       error_dropped <= count_dropped;
-      error_early_start <= early;
-      frame_started <= open_frame;
-      frame_push <= open_frame;
+      error_early_start <= start_taken & start_early;
+      frame_started <= start_taken;
+      frame_push <= start_taken;
     end
   end
 
-  // The frame's first row is allocated no earlier than the cycle after the push
-  assign frame_push_row = row_alloc;
-  assign frame_push_slot = {next_group, 3'd0} + {2'd0, next_group, 1'b0} + {2'd0, next_pair};
+  // The push follows the take of the frame's first pixel, which allocated the frame's first row;
+  // no pixel is taken in the push's cycle, since the pixel register is still full
+  assign frame_push_row = row_alloc - 7'd1;
+  assign frame_push_slot = {row_group, 3'd0} + {2'd0, row_group, 1'b0} + {2'd0, row_pair};
   assign frame_push_camera = camera;
   assign frame_push_width = width;
   assign frame_push_height = height;
