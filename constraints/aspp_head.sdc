@@ -28,9 +28,9 @@ if {$mode eq "func"} {
     # Functional mode: reset synchronizers and scan outputs are not bypassed
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Shift mode: every scan flop takes its scan input
+    # Shift mode: every scan flop takes its scan input, clock gates open
     set_case_analysis 1 [get_ports scan_en]
-    # Shift mode: clock gates open, reset synchronizers bypassed, scan outputs enabled
+    # Shift mode: reset synchronizers bypassed, scan outputs enabled
     set_case_analysis 1 [get_ports test_mode]
     # Shift mode: the core reset is held inactive while the chains shift
     set_case_analysis 1 [get_ports rst_n]
