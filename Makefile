@@ -459,7 +459,8 @@ ci: function model-test reset-x place check-floorplan early final eco power layo
 # EQUIVALENCE
 # Two steps: the placed netlist, with its scan chains, against the RTL with scan held off; then the
 # final netlist against the placed one, register by register, which the clock tree's copies of a clock
-# gate do not upset. Each check reads its inputs one folder below its own.
+# gate do not upset. Each check reads its inputs one folder below its own. A layout without a final
+# netlist newer than its placement fails at once, so a pass always covers both steps.
 CHECK_THREADS = 4
 EQUIVALENCE = $(BUILD)/equivalence
 EQUIVALENCE_BUDGET_S = 1800
@@ -479,6 +480,9 @@ RESET_CYCLES = 8
 equivalence:
 	@test -n "$(RTL_FILES)" || { echo "No RTL files: design.json lists none"; exit 1; }
 	@test -f $(RESULTS)/3_place.odb || { echo "No placed layout in $(RESULTS)"; exit 1; }
+	@if [ ! -f $(LAYOUT)/6_final.v ] || [ ! $(LAYOUT)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
+		echo "EQUIVALENCE FAIL: no final netlist newer than the placement in $(LAYOUT); make power builds it"; exit 1; \
+	fi
 	@rm -rf $(EQUIVALENCE)/inputs $(EQUIVALENCE)/layout && mkdir -p $(EQUIVALENCE)/inputs/synthesis
 	cp $(RESULTS)/3_place.odb $(EQUIVALENCE)/placed.odb && \
 		DATABASE=$(EQUIVALENCE)/placed.odb NETLIST=$(EQUIVALENCE)/placed.v \
@@ -492,11 +496,7 @@ equivalence:
 		> $(EQUIVALENCE)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE)/reference.log; false; }
 	$(call equivalence_job,$(EQUIVALENCE)/job.yaml,inputs/reference.v,inputs/netlist.v,aspp_head,$(CELL_LIBS) $(SRAM_LIBS),clk pclk,$(SCAN_HOLD),$(RESETS_HELD),$(EQUIVALENCE_BUDGET_S),inputs/synthesis/stages)
 	$(call check_equivalence,$$(realpath $(EQUIVALENCE)),job.yaml)
-	@if [ -f $(LAYOUT)/6_final.v ] && [ $(LAYOUT)/6_final.v -nt $(RESULTS)/3_place.odb ]; then \
-		echo "Final netlist: $(LAYOUT)/6_final.v against the placed one"; \
-	else \
-		echo "EQUIVALENCE: no final netlist newer than the placement in $(LAYOUT), so the placed netlist alone was checked"; exit 0; \
-	fi; \
+	@echo "Final netlist: $(LAYOUT)/6_final.v against the placed one"
 	mkdir -p $(EQUIVALENCE)/layout/inputs && cp $(EQUIVALENCE)/inputs/netlist.v $(EQUIVALENCE)/layout/inputs/placed.v && \
 	cp $(EQUIVALENCE)/inputs/reference.v.boxes $(EQUIVALENCE)/layout/inputs/ && \
 	python3 scripts/remove_outputs.py $(LAYOUT)/6_final.v $(EQUIVALENCE)/layout/inputs/final.v scan_out && \
