@@ -183,9 +183,9 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 16     pclk   93        yes         139.404             140.364
 =====  =====  ========  ==========  ==================  =================
 
-All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and
-``presetn`` are held at 1, and both clocks run at 100 MHz. ``test_mode`` opens the clock gates, takes the reset
-pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
+All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and ``presetn``
+are held at 1, and both clocks run at 100 MHz. ``scan_en`` opens the clock gates, and ``test_mode`` takes the
+reset pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
 ``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the release
 layout's netlist, with the clock tree's copies of the gates, in the release run.
 

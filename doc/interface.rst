@@ -10,10 +10,10 @@ in the plan (section "Weight memory map").
 Ports
 -----
 
-=====================  ======  =====  =======  ==================================================
+=====================  ======  =====  =======  ====================================================
 Port                   Dir     Width  Clock    Description
-=====================  ======  =====  =======  ==================================================
-clk                    in      1      ..       core clock, 709 ps
+=====================  ======  =====  =======  ====================================================
+clk                    in      1      ..       core clock, 709 ps; in functional mode at most 5 ns
 rst_n                  in      1      async    core reset, active low
 pclk                   in      1      ..       APB clock, 10 ns, asynchronous to clk
 presetn                in      1      async    APB reset, active low
@@ -41,7 +41,7 @@ scan_en                in      1      ..       scan shift enable
 test_mode              in      1      ..       test mode, bypasses the reset synchronizers
 scan_in                in      17     ..       chains 0 to 15 on clk, chain 16 on pclk
 scan_out               out     17     ..       chain outputs, 0 unless test_mode is 1
-=====================  ======  =====  =======  ==================================================
+=====================  ======  =====  =======  ====================================================
 
 The size parameter ``COLUMNS`` (default 8) sets the number of dot-product columns. The design is used at 2, 4
 or 8. ``scan_en`` and ``test_mode`` must be 0 in functional operation. Before scan insertion ``scan_out``
@@ -83,7 +83,8 @@ Where the cases meet, they are counted as follows.
 - A missing tlast on a row's W-th beat makes the next row a long-row tail, so that row is dropped and the frame
   ends one row short, padded with zeros when the next frame start arrives.
 
-A row is counted as long once, when its tlast arrives. A frame is complete after H rows. The beat that
+A row is counted as long once, when its tlast arrives. A beat's case is counted, and shown in ERROR, within two
+``clk`` cycles of the input side taking the beat from its buffer. A frame is complete after H rows. The beat that
 completes the H-th row closes the frame even without ``tlast``; a ``tlast`` that is missing on that beat is not an
 error. After a short row the next beat starts the next row. Every frame start gives exactly one output frame.
 
@@ -106,9 +107,10 @@ APB port
 --------
 
 APB4 as specified by its protocol, with wait states: ``apb_pready`` is low until the access has crossed to the
-core domain and back. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes written in every writable
-register. Every access to an address not listed below completes with PSLVERR, reads 0 and has no effect. An access
-refused by a rule below completes with PSLVERR and has no effect, and a refused read returns 0.
+core domain and back. With ``clk`` at 709 ps a transfer has at most five wait states, apart from one that waits
+for the APB side to leave its reset. ``apb_pprot`` is ignored. ``apb_pstrb`` selects the bytes written in every
+writable register. Every access to an address not listed below completes with PSLVERR, reads 0 and has no effect.
+An access refused by a rule below completes with PSLVERR and has no effect, and a refused read returns 0.
 
 Registers
 ---------
@@ -137,28 +139,32 @@ Offset  Name          Access  Fields
 Writes to the RO registers ID, STATUS, FRAMES_IN and FRAMES_OUT complete with PSLVERR. A write to a counter
 register (SHORT_ROWS to EARLY_STARTS) clears it and completes without error.
 
-IDLE is 1 when no frame is open at the input, the line buffer, array and row store hold no pixel of a frame, and
-the output stream has sent the last beat of every frame. MAP_SIZE and POOL_RECIP writes and every WEIGHT_DATA
-access are refused unless CTRL.ENABLE is 0 and STATUS.IDLE is 1. A MAP_SIZE write with a field out of its range is
-refused.
+ARRAY_BUSY is 1 while the line buffer, depthwise unit, array or pooling unit holds part of a frame, and
+OUTPUT_BUSY while the row store, upsampler or output stream does. IDLE is 1 when no frame is open at the input,
+the line buffer, array and row store hold no pixel of a frame, and the output stream has sent the last beat of
+every frame. MAP_SIZE and POOL_RECIP writes and every WEIGHT_DATA access are refused unless CTRL.ENABLE is 0 and
+STATUS.IDLE is 1. A MAP_SIZE write is refused when a field of the register after the write (the strobed bytes
+merged) would be out of its range. Bits not listed read as 0, and writes to them are ignored.
 
 Weight window
 -------------
 
-The weight memory is four banks of 256 words of 256 bits. A word is reached as eight 32-bit lanes, lane l
-holding bits 32l+31 to 32l. A WEIGHT_DATA write puts the strobed bytes into lane LANE of a 256-bit staging
-register. The write to lane 7 then writes the whole staging register to word WORD of bank BANK, so the eight
-lanes of a word must be written in order 0 to 7 before the next word. A WEIGHT_DATA read returns lane LANE of the
-stored word. After every accepted WEIGHT_DATA access WEIGHT_ADDR increments by one (lane first, then word, then
-bank, wrapping at the top). The staging register is not cleared between words.
+The weight memory is four banks of 256 words of 256 bits. A word is reached as eight 32-bit lanes, lane l holding
+bits 32l+31 to 32l. A WEIGHT_DATA write puts the strobed bytes into lane LANE of a 256-bit staging register. The
+write to lane 7 then writes the whole staging register to word WORD of bank BANK, so the eight lanes of a word
+must be written in order 0 to 7 before the next word. A WEIGHT_DATA read returns lane LANE of the stored word.
+After every accepted WEIGHT_DATA access WEIGHT_ADDR increments by one (lane first, then word, then bank, wrapping
+at the top). The staging register is not cleared between words. The core reset clears the staging register.
 
 Enable and idle
 ---------------
 
-CTRL.ENABLE is 0 after reset, and the input side then drops every beat. Setting it lets the next frame start
-open a frame. Clearing it while a frame is open completes that frame at once with zero pixels (no ERROR bit is
-set for this), and its output is delivered in full. Beats that arrive while ENABLE is 0 are dropped and counted
-as DROPPED, with TREADY high. Software loads weights by clearing ENABLE, polling STATUS.IDLE, and then writing.
+CTRL.ENABLE is 0 after reset, and the input side then drops every beat. Setting it lets the next frame start open
+a frame. Clearing it while a frame is open completes that frame at once with zero pixels (no ERROR bit is set for
+this), and its output is delivered in full. Beats that arrive while ENABLE is 0 are dropped and counted as
+DROPPED, with TREADY high. Beats still waiting in the input side when ENABLE is cleared (at most three) are
+dropped like later ones. A frame start among them opens no frame and completes none. Software loads weights by
+clearing ENABLE, polling STATUS.IDLE, and then writing.
 
 Resets
 ------
@@ -168,18 +174,22 @@ register, clock-gate enable and port gate changes on a clock edge. While ``test_
 reach the logic directly.
 
 Core reset (``rst_n`` low) closes the stream ports and puts the logic into reset at the third rising edge of
-``clk`` after it falls. From that edge ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and from the next one
-every core register returns to its reset value, every clock gate is held open, and every APB transfer completes
-with PSLVERR, no effect and read data 0. At release the logic leaves reset first and the ports open with it. Pooled vectors, the line
-buffer and the row store lose their meaning; the weight memory keeps its contents. A weight word write that is in
-flight when the reset takes effect may or may not land. Beats accepted before the reset took effect are lost with
-the rest of the state. After release, the core ignores an APB request that is still raised until the APB side
-has dropped it, and the APB side completes such a transfer with PSLVERR.
+``clk`` after it falls. From that edge ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and from the next one every
+core register returns to its reset value, every clock gate is held open, and every APB transfer completes with
+PSLVERR, no effect and read data 0. At the third rising edge of ``clk`` after ``rst_n`` rises the logic leaves
+reset and the ports open. Pooled vectors, the line buffer and the row store lose their meaning; the weight memory
+keeps its contents. A weight word write that is in flight when the reset takes effect may or may not land. Beats
+accepted before the reset took effect are lost with the rest of the state. After release, the core ignores an APB
+request that is still raised until the APB side has dropped it, and the APB side completes such a transfer with
+PSLVERR.
 
 APB reset (``presetn`` low) holds ``apb_pready`` at 0 from the second rising edge of ``pclk`` after it falls, and
-resets the APB side at the third. The streams run on. A register access that the core has already started completes in the core
-(its effect lands), and its response is discarded. After release the APB side waits until the core has finished
-before it accepts the next transfer.
+resets the APB side at the third, and releases the APB side at the third rising edge of ``pclk`` after ``presetn``
+rises. The streams run on. A register access that the core has already started completes in the core (its effect
+lands), and its response is discarded. After release the APB side waits until the core has finished before it
+accepts the next transfer. The APB side judges a transfer when it takes it up, and refuses it while it sees the
+core in reset, from two ``pclk`` edges after the core logic enters reset until two ``pclk`` edges after it leaves
+it. During its own reset it takes up no transfer.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -208,8 +218,8 @@ weight memory                     array reads follow a static schedule that leav
 pooled-vector SRAM                projection reads have priority; the pooling unit's writes wait for a free cycle
 row store SRAM                    the projection writes one SRAM while the upsampler reads the other two; the
                                   projection waits when the next row has no free SRAM
-APB against the datapath          only MAP_SIZE, POOL_RECIP and the weight window are guarded; CTRL, ERROR and the
-                                  counters may be accessed at any time, and a counter write in the same cycle as
-                                  an increment clears it (the increment is lost)
+APB against the datapath          only MAP_SIZE, POOL_RECIP and WEIGHT_DATA are guarded; CTRL, ERROR, WEIGHT_ADDR
+                                  and the counters may be accessed at any time, and a counter write in the same
+                                  cycle as an increment clears it (the increment is lost)
 ERROR write-one-to-clear          a bit set by the datapath in the same cycle as a clear stays set
 ================================  ==============================================================================

@@ -116,7 +116,7 @@ layers, then the projection of the same pixel, then the branches of the next pix
 works on the next pixel while the array works on the current one, into a double-buffered activation store (the
 centre pixel and the three depthwise results). At C = 8 a pixel takes 384 cycles, and a 64 x 40 map 983,040 cycles
 (0.697 ms at 709 ps). In steady state, with input ahead and the output ready, the array is busy every cycle,
-across frame and camera boundaries too.
+across frame and camera boundaries too, except with frames of one pixel, which take 441 cycles each at 8 columns.
 
 The array waits at a pixel boundary when the next pixel's activations are not ready, when the row store has no
 free SRAM for a new row, or at a frame's first pixel until the pooled-vector rule below allows it.
@@ -243,7 +243,8 @@ Throughput
 
 At 8 columns a pixel takes 384 cycles and a 64 x 40 map 983,040 cycles, or 0.697 ms at 709 ps. The depthwise unit
 needs 54 tap cycles and 24 parameter reads a pixel, and the pooling layer 256 cycles a frame, so neither limits
-the array. The upsampler needs 64 beats a pixel at two cycles a beat, a third of the array's time.
+the array, except with frames of one pixel, which take 441 cycles each at 8 columns. The upsampler needs 64 beats
+a pixel at two cycles a beat, a third of the array's time.
 
 Test
 ----
