@@ -619,9 +619,9 @@ $(VIEWS)/model.sdc: $(SDC)
 		{ echo "VIEWS FAIL: $< has no single set_driving_cell on all inputs to restrict"; rm -f $@; false; }
 
 # Each model opens with a note on the clock's insertion delay, which a top balances against
-VIEW_NOTE = Release 1.3. The mean insertion delay of clk is 270.3 ps at SS and 187.3 ps at FF, against\
- 271.1 and 191.7 ps in release 1.2. The FF mean moved by 4.4 ps, more than 3 ps, so a top balanced to\
- release 1.2 must re-balance.
+VIEW_NOTE = Release 1.4. The mean insertion delay of clk is 270.1 ps at SS and 187.3 ps at FF, against\
+ 270.3 and 187.3 ps in release 1.3 and 271.1 and 191.7 ps in release 1.2. A top balanced to release 1.3 needs\
+ no re-balance; one balanced to release 1.2 must re-balance, since the FF mean moved by 4.4 ps.
 $(VIEWS)/aspp_head_%.lib: $(VIEWS)/model.sdc $(VIEW_GATE_LIBS)
 	LIBERTY="$(view_libs_$(view_corner))" DATABASE=$(view_layout)/6_final.odb SDC=$< SPEF=$(VIEWS)/$(view_corner).spef \
 		MODE=$(view_mode) CORNER=$(view_corner) MODEL=$@ MODEL_TIMING=$(MODEL_TIMING) $(LAYOUT_TOOL) -threads 1 -exit $(PROJECT_ROOT)/scripts/write_model.tcl \
