@@ -99,9 +99,11 @@ Second set of cases
    * - After a truncated frame the datapath never became idle, so weights could not be reloaded.
      - medium
      - Clearing CTRL.ENABLE completes the open frame with zeros at once and delivers its output; later beats are
-       dropped with TREADY high.
-     - ``malformed`` (ENABLE cleared in mid-frame)
-     - passes (bench, commit 423a317)
+       dropped with TREADY high, and so are the beats still waiting in the input side, a frame start among them
+       opening no frame and completing none.
+     - ``malformed`` (ENABLE cleared in mid-frame); ``frame_starts`` cases A and B (a frame start waiting at the
+       clear)
+     - passes (bench, commits 423a317 and e1f4ec6)
    * - The TREADY budget left out the clock insertion delay.
      - medium
      - Port budgets count from the mean clock arrival; the input registers sit at the west edge on an early

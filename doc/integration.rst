@@ -4,16 +4,16 @@ Integration notes for the ASPP head
 The ASPP head is one flat hard block in ASAP7. It takes an encoder map on a 256-bit AXI4-Stream from the west,
 returns the upsampled result on a 128-bit AXI4-Stream to the east, and is programmed over APB4 from the south. It
 runs at 1.41 GHz (709 ps) at SS, 0.63 V, 100 C, with the APB port on its own 100 MHz clock. The die is
-366.768 x 262.71 um and holds 28 SRAMs and 99,208 standard cells, not counting taps, fill and decaps. Power comes
+366.768 x 262.71 um and holds 28 SRAMs and 98,869 standard cells, not counting taps, fill and decaps. Power comes
 from package bumps over the block, which land on its own M9 straps.
 
-The layout handed off is release 1.3, rebuilt by the release run from a clean checkout of commit 9c6a682 (run
-record "Release 1.3: the gated clock tree at both corners"). It keeps release 1.2's design, five logic clock
-gates in the RTL, M8 and M9 straps and power recovery stage, and changes only the clock tree and its flow: the
-free and capture registers hang on tied-on clock gates beside the gated ones, the tree is balanced at SS and FF,
-and a post-route trim sets the flavour of the region-level clock cells. The outline, pins, modes, scan chains and
-port budgets are release 1.1's. The release run, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see
-"Open items" for what stays open). The mean clock arrival moved by 4.4 ps at FF from release 1.2, so a top
+The layout handed off is release 1.4, rebuilt by the release run from a clean checkout of commit c3bc678 (run
+record "Release 1.4: frame starts settled when they are taken"). It is release 1.3's design, flow and clock tree
+with the line writer's two input-side faults mended, built again from synthesis: the free and capture registers
+hang on tied-on clock gates beside the gated ones, the tree is balanced at SS and FF, and a post-route trim sets
+the flavour of the region-level clock cells. The outline, pins, modes and port budgets are release 1.1's. The
+release run, ``make signoff SIGNOFF_ARGS=--release``, gave SIGNOFF PASS (see "Open items" for what stays open).
+The mean clock arrival is release 1.3's within 0.2 ps, so a top balanced to release 1.3 needs no re-balance; one
 balanced to release 1.2 must re-balance (section "Clocks").
 
 Pins
@@ -62,40 +62,42 @@ Clocks
 synchronizers, so the top declares the two clocks asynchronous. In scan shift both clocks run at 10 ns.
 
 The table gives the clock tree's insertion delay from the pin to the registers, from the project's clock report on
-the release 1.3 layout with sign-off's extraction of it, in the release run (the ECO and the power recovery stage
+the release 1.4 layout with sign-off's extraction of it, in the release run (the ECO and the power recovery stage
 change no clock net). Skew is the spread between the earliest and the latest register.
 
-=======  ======  =========  ==========  =========  ==========  ========  ==================
-Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.2
-=======  ======  =========  ==========  =========  ==========  ========  ==================
-clk      SS      18,926     257.5 ps    270.3 ps   282.4 ps    25.0 ps   271.1 ps
-clk      FF      18,926     177.5 ps    187.3 ps   204.7 ps    27.2 ps   191.7 ps
-pclk     SS      93         92.4 ps     93.1 ps    94.1 ps     1.7 ps    92.6 ps
-pclk     FF      93         61.4 ps     62.3 ps    63.6 ps     2.2 ps    62.1 ps
-=======  ======  =========  ==========  =========  ==========  ========  ==================
+=======  ======  =========  ==========  =========  ==========  ========  ==================  ==================
+Clock    Corner  Registers  Earliest    Mean       Latest      Skew      Mean, release 1.3   Mean, release 1.2
+=======  ======  =========  ==========  =========  ==========  ========  ==================  ==================
+clk      SS      18,927     254.1 ps    270.1 ps   285.6 ps    31.5 ps   270.3 ps            271.1 ps
+clk      FF      18,927     175.7 ps    187.3 ps   196.7 ps    21.0 ps   187.3 ps            191.7 ps
+pclk     SS      93         91.9 ps     92.7 ps    93.9 ps     2.0 ps    93.1 ps             92.6 ps
+pclk     FF      93         61.3 ps     62.4 ps    64.0 ps     2.7 ps    62.3 ps             62.1 ps
+=======  ======  =========  ==========  =========  ==========  ========  ==================  ==================
 
-The mean of ``clk`` moved by 0.8 ps at SS and 4.4 ps at FF from release 1.2, more than 3 ps at FF, so a top
-balanced to release 1.2 must re-balance to these figures. The timing models say the same in their first line.
-Without the input stream's 261 capture registers, which are clocked ahead on purpose, the skew of ``clk`` is
-19.9 ps at SS and 27.2 ps at FF, and the registers' shift between the corners spans 24.0 ps. The registers at
+The mean of ``clk`` moved by 0.2 ps at SS and less than 0.1 ps at FF from release 1.3, so a top balanced to
+release 1.3 needs no re-balance; from release 1.2 the FF mean moved by 4.4 ps, more than 3 ps, so a top balanced
+to release 1.2 must re-balance to these figures. The timing models say the same in their first line from commit
+d990746; the release run's models still carried release 1.3's note. Without the input stream's 261
+capture registers, which are clocked ahead on purpose, the skew of ``clk`` is 25.7 ps at SS and 21.0 ps at FF,
+and the registers' shift between the corners spans 25.3 ps. The registers at
 the ports stand against their clock's mean arrival as below (same report, negative is earlier than the mean).
 
 ===================  =====  =========  =================  =================
 Ports                Clock  Registers  SS (ps)            FF (ps)
 ===================  =====  =========  =================  =================
-input stream         clk    261        -12.9 to +4.6      -7.8 to -0.6
-``s_axis_tready``    clk    1          +1.8               +4.3
-output stream        clk    133        -2.7 to +2.0       -2.9 to +2.1
-``m_axis_tready``    clk    270        -3.1 to +2.0       -3.2 to +2.2
-APB inputs           pclk   53         -0.5 to +1.0       -0.7 to +1.3
-APB outputs          pclk   36         -0.6 to +0.1       -0.7 to +0.3
+input stream         clk    261        -16.0 to +1.2      -9.7 to -3.9
+``s_axis_tready``    clk    1          -4.5               -0.7
+output stream        clk    133        -5.1 to -1.0       -3.2 to +2.4
+``m_axis_tready``    clk    270        -5.1 to -1.0       -3.2 to +2.4
+APB inputs           pclk   53         -0.5 to +0.6       -0.7 to +0.5
+APB outputs          pclk   36         -0.8 to +0.3       -1.1 to +0.3
 ===================  =====  =========  =================  =================
 
 Every register's region-level cell is a clock gate: a copy of its class's gate, or a gate with its enable tied
 on (the free registers and the capture registers), so a top sees no difference between the classes at the
-ports. The SRAMs are clocked 0.5 to 43.4 ps ahead of the registers that feed them at SS, and 11 of them fall
-below the 30 ps that the clock report asks for (the line buffer's banks 0 to 3 and 10 to 16). At FF they stand
--23.1 to +25.2 ps from their registers. Hold into them is met at sign-off with the flow's delay cells. This is
+ports. The SRAMs are clocked 8.2 to 44.6 ps ahead of the registers that feed them at SS, and 10 of them fall
+below the 30 ps that the clock report asks for (the line buffer's banks 0 to 3, 10 to 14 and 16). At FF they
+stand -18.0 to +20.7 ps from their registers. Hold into them is met at sign-off with the flow's delay cells. This is
 internal to the block.
 
 Port budgets
@@ -112,20 +114,20 @@ data, valid, last and user.
 Ports                    Outside   Inside    Used      Setup slack  Hold slack
                                                        SS           FF
 =======================  ========  ========  ========  ===========  ===========
-input stream             460 ps    249 ps    225.1 ps  +23.9 ps     +9.8 ps
-``s_axis_tready``        460 ps    249 ps    173.6 ps  +75.4 ps     +65.0 ps
-output stream            320 ps    389 ps    242.7 ps  +146.3 ps    +61.4 ps
-``m_axis_tready``        320 ps    389 ps    339.2 ps  +49.8 ps     +20.6 ps
-APB inputs               5 ns      5 ns      0.54 ns   +4.46 ns     +27.9 ps
-APB outputs              5 ns      5 ns      0.34 ns   +4.66 ns     +71.2 ps
-``rst_n``                354.5 ps  354.5 ps  255.3 ps  +99.2 ps     +28.6 ps
-``presetn``              5 ns      5 ns      0.24 ns   +4.76 ns     +49.6 ps
+input stream             460 ps    249 ps    236.5 ps  +12.5 ps     +11.0 ps
+``s_axis_tready``        460 ps    249 ps    156.0 ps  +93.0 ps     +53.5 ps
+output stream            320 ps    389 ps    234.6 ps  +154.4 ps    +50.7 ps
+``m_axis_tready``        320 ps    389 ps    358.6 ps  +30.4 ps     +35.5 ps
+APB inputs               5 ns      5 ns      0.50 ns   +4.50 ns     +26.2 ps
+APB outputs              5 ns      5 ns      0.41 ns   +4.59 ns     +71.3 ps
+``rst_n``                354.5 ps  354.5 ps  268.7 ps  +85.8 ps     +36.8 ps
+``presetn``              5 ns      5 ns      0.24 ns   +4.77 ns     +45.0 ps
 =======================  ========  ========  ========  ===========  ===========
 
 Every slack in the table is sign-off's, from the release run's timing in the functional mode with its own
-extraction of the release layout, taken by port group with ``make port-slack``. The input stream uses 225.1 ps of
-its 249 ps and keeps +9.8 ps of hold at FF with no ECO cell: its window between setup at SS and hold at FF is
-33.7 ps at block level, against 5.2 ps in release 1.0 (+0.4 and +4.8 ps after 322 delay buffers and 234 port
+extraction of the release layout, taken by port group with ``make port-slack``. The input stream uses 236.5 ps of
+its 249 ps and keeps +11.0 ps of hold at FF with no ECO cell: its window between setup at SS and hold at FF is
+23.5 ps at block level, against 5.2 ps in release 1.0 (+0.4 and +4.8 ps after 322 delay buffers and 234 port
 buffer swaps).
 
 Sign-off lists only the worst path into each endpoint, which hides a port's path wherever another path into the
@@ -133,7 +135,7 @@ same register is worse. In release 1.0 that hid an ``m_axis_tready`` path at one
 own in OpenSTA showed it better than the figure in the table. That session was not repeated on release 1.1.
 
 In scan shift every port has half of the 10 ns period outside the block. Sign-off on the release layout reads a
-worst setup slack at SS of +4.46 ns at the inputs and +4.66 ns at the outputs (a scan output) in that mode, and the same hold at
+worst setup slack at SS of +4.50 ns at the inputs and +4.62 ns at the outputs (a scan output) in that mode, and the same hold at
 FF as in the functional mode.
 
 Resets
@@ -158,8 +160,8 @@ Scan
 ----
 
 The block has full scan with 17 chains, stitched by location. Chains 0 to 15 are on ``clk`` and chain 16 on
-``pclk``. Lengths and polarity were traced from the release layout's netlist with ``scripts/scan_chains.py``,
-and are release 1.0's. An inverting chain delivers the complement of the bit shifted in.
+``pclk``. Lengths and polarity were traced from the release layout's netlist with ``scripts/scan_chains.py``
+(release 1.4 run); chain 8 gained the line writer's new flop and turned inverting. An inverting chain delivers the complement of the bit shifted in.
 
 =====  =====  ========  ==========  ==================  =================
 Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
@@ -172,7 +174,7 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 5      clk    1,183     yes         125.916             126.876
 6      clk    1,183     yes         143.388             144.348
 7      clk    1,183     yes         185.964             186.924
-8      clk    1,182     no          194.316             195.276
+8      clk    1,183     yes         194.316             195.276
 9      clk    1,183     yes         217.068             218.028
 10     clk    1,183     yes         239.868             240.828
 11     clk    1,183     yes         262.668             263.628
@@ -183,7 +185,7 @@ Chain  Clock  Flops     Inverting   ``scan_in`` at x    ``scan_out`` at x
 16     pclk   93        yes         139.404             140.364
 =====  =====  ========  ==========  ==================  =================
 
-All 19,019 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and ``presetn``
+All 19,020 scan flops are on a chain. For shift, ``test_mode`` and ``scan_en`` are 1 and ``rst_n`` and ``presetn``
 are held at 1, and both clocks run at 100 MHz. ``scan_en`` opens the clock gates, and ``test_mode`` takes the
 reset pins straight to the logic and enables the scan outputs, which are 0 while it is 0. In functional operation
 ``scan_en`` and ``test_mode`` must be 0. The project's scan shift simulation passed every chain of the release
@@ -269,16 +271,16 @@ landing patches of the stacked vias.
 Static IR drop
 --------------
 
-The figures in this section come from the release 1.3 run. Sign-off computes the static drop of each rail at the
+The figures in this section come from the release 1.4 run. Sign-off computes the static drop of each rail at the
 typical corner (0.70 V), with the power of the heavier of the bench's two workloads, fed at the bump points above.
 The specification asks for at most 3% per rail at 1.25 times that power, and static drop is linear in current, so
-the limit at the workload's own power is 2.4%; releases 1.2 and 1.3 aim at 15.0 mV (2.14%).
+the limit at the workload's own power is 2.4%; releases 1.2 to 1.4 aim at 15.0 mV (2.14%).
 
 The heavier workload is a window of the bench's full 64 x 40 frame (``test=full_frame``, weights loaded at the
 100 MHz APB clock), from the array's first pixel of row 18, column 18 to its last of row 21, column 45, where
 every tap reads the map. On release 1.1.1's layout it drew 0.9 mW more than the 8 x 8 workload (``test=workload``)
 that sign-off used before. Power by kind, from ``make power-split`` on the release run's two sign-off power
-runs (the full frame's split in the release run, the 8 x 8 workload's afterwards at commit 9c6a682):
+runs (the full frame's split in the release run, the 8 x 8 workload's afterwards in the release run's clone):
 
 ==========================================  ================  =================
 Kind (mW)                                   8 x 8 workload    full frame window
@@ -287,15 +289,15 @@ register internal power, clock pins too     24.7              24.9
 logic internal power                        5.2               5.3
 switching of wires and pins                 12.0              12.2
 hold delay cells                            0.1               0.1
-clock network                               14.3              14.3
-SRAMs, with the specification's access      72.7              73.0
-leakage of registers and logic              0.08              0.08
+clock network                               14.5              14.5
+SRAMs, with the specification's access      72.6              73.0
+leakage of registers and logic              0.07              0.07
 total                                       129.2             130.0
 ==========================================  ================  =================
 
 Release 1.1.1 drew 137.1 mW on the 8 x 8 workload, with 30.2 mW of register internal power and 16.0 mW in the
-clock network; the clock gates of release 1.2 took most of the difference, and release 1.3 draws what release
-1.2 drew. The 8 x 8 figures come from sign-off's
+clock network; the clock gates of release 1.2 took most of the difference, and release 1.4 draws what releases
+1.2 and 1.3 drew, its clock network 0.2 mW more. The 8 x 8 figures come from sign-off's
 power run with ``signoff/aspp_head_8x8.toml`` on the same layout.
 
 The SRAMs count at the specification's figures, each accessed every cycle, at 1.8 mW for each of the 23 SRAMs of
@@ -305,39 +307,38 @@ are estimates.
 
 ======  ==================  ===================  ===================  ==================  ====================
 Rail    Worst drop, 1.0x    % of 0.70 V          % of 0.63 V          Worst drop, 1.25x   % of 0.70 V, 1.25x
-        (130.0 mW)          (sign-off's figure)  (estimate)           (162.6 mW)
+        (130.0 mW)          (sign-off's figure)  (estimate)           (162.5 mW)
 ======  ==================  ===================  ===================  ==================  ====================
-VDD     9.5 mV              1.36%                1.51%                11.9 mV             1.70%
-VSS     9.0 mV              1.28%                1.43%                11.2 mV             1.60%
+VDD     12.2 mV             1.74%                1.93%                15.2 mV             2.17%
+VSS     12.1 mV             1.73%                1.92%                15.1 mV             2.16%
 limit   15.0 mV (aim)       2.4%                                                          3%
 ======  ==================  ===================  ===================  ==================  ====================
 
-Both rails pass with about half of release 1.1.1's drop (15.6 and 16.7 mV), also as a share of the slow corner's
-0.63 V; release 1.2 dropped 9.1 and 8.6 mV.
+Both rails pass, below release 1.1.1's drop (15.6 and 16.7 mV) and above release 1.3's (9.5 and 9.0 mV), also as a
+share of the slow corner's 0.63 V.
 
 The same millivolts taken as a share of the slow corner's 0.63 V are an estimate that mixes the typical corner's
 current with the slow corner's supply; sign-off has not computed the drop at 0.63 V.
 
-Where the worst drop lies (release 1.3 run):
+Where the worst drop lies (release 1.4 run): all four worst points are SRAM root tap buffers of the clock tree
+in the middle of the band, where five or more of the tree's tap and branch buffers stand within 10 um.
 
-- VDD: 9.5 mV at (307.2, 158.5) um, at the array's region driver ``clock_array_14`` over the dot-product
-  array's half of the band.
-- VSS: 9.0 mV at (59.3, 129.1) um, at the SRAM root tap ``clock_sram_tap_5`` at the west end of the band, where
-  five of the tree's tap and branch buffers stand within 10 um.
+- VDD: 12.2 mV at (58.3, 134.7) um, at ``clock_sram_tap_0`` at the west end of the band; 10.1 mV at
+  ``clock_sram_tap_17`` at (150.5, 133.7).
+- VSS: 12.1 mV at (241.9, 135.0) um, at ``clock_sram_tap_12``; 11.8 mV at ``clock_sram_tap_18`` at (150.1, 133.9).
 
-With the wider straps of release 1.2, M9 and M8 carry 34 to 41% of the drop at the VDD points and at the second
-VSS point (``make ir-layers`` on the release run's layout: M9 2.0 mV, M8 1.3 mV and M2 1.7 mV of the 9.5 mV on
-VDD). At the worst VSS point M2 to M5 and their vias carry 5.1 mV of the 9.0 mV and M9 0.9 mV: the crowding of
-the clock cells there, not the straps, sets it.
+``make ir-layers`` on the release run's layout puts most of each drop into the lowest layers: M2, V1 and M1
+carry 7.1 of the 12.2 mV at the worst VDD point and 4.3 of the 12.1 mV at the worst VSS point, where M9 and M8
+carry 1.2 and 4.1 mV.
 
 ``make ir-maps`` draws the maps into ``build/ir_maps`` from the ``ir`` folder of a sign-off run, by default the
 whole run's (``IR_MAPS_INPUT`` picks another, and ``IR_MAPS_RUN`` names it in the titles), and ``make ir-layers``
 splits the drop at each rail's two worst points by layer.
 
-.. image:: ../runs/018_ir_vdd.png
+.. image:: ../runs/019_ir_vdd.png
    :width: 640
 
-.. image:: ../runs/018_ir_vss.png
+.. image:: ../runs/019_ir_vss.png
    :width: 640
 
 Routing over the block
@@ -353,8 +354,8 @@ Views and how to rebuild them
 
 ``make views`` writes the hand-off views of a routed layout into ``build/views/``. By default it reads the layout
 after the power recovery stage, the one judged, and ``VIEW_LAYOUT`` names any other folder that holds ``1_2_yosys.v`` and
-``6_final.{def,gds,odb}``. The figures in this section come from the views of the release 1.3 layout, built and
-read back by the release 1.3 run.
+``6_final.{def,gds,odb}``. The figures in this section come from the views of the release 1.4 layout, built and
+read back by the release 1.4 run, except where a paragraph names another.
 
 =====================================  ====================================================================
 File                                   Contents
@@ -377,7 +378,7 @@ File                                   Contents
 =====================================  ====================================================================
 
 Each timing model is written in a session of its own with that corner's libraries alone, so the FF model carries
-FF delays: its clock-to-output arcs match the block's own FF timing within 0.5 ps. The clock ports are left
+FF delays: its clock-to-output arcs match the block's own FF timing within 0.7 ps. The clock ports are left
 undriven there, so that the top counts its own clock driver once, and the data inputs keep the BUFx2 driver under
 which the block was closed. Written a second time on the release 1.3 layout from constraints without any
 driving cell (``make views`` with the model constraints' ``set_driving_cell`` line left out, at commit
@@ -413,36 +414,37 @@ has two inputs on the port's signal, and the layout tool read it 5.1 ps faster a
 with the inputs taken one by one (``tools/model_timing.tcl``), and the comparison passes on the release 1.1
 layout (``make views`` at commit 6481c17) and on the release 1.2 layout in its release run. A top timed by a tool that takes such inputs together reads the
 block's hold on ``m_axis_tready`` up to about 6 ps worse than sign-off did. The APB inputs pass the bridge's
-decode logic to several registers. On the release 1.3 layout the comparison fails on one port, ``apb_paddr[3]``:
-the model's setup arc is 21.34 ps pessimistic at SS, against the 20 ps tolerance of ``pclk``, and its hold arc is
-8.9 ps optimistic at SS and 6.8 ps at FF. That port's net is long (15.5 fF, with 105 ps of slew at SS behind the
-BUFx2 driver); the cause inside the model was not found. A top that times ``apb_paddr[3]`` from the model reads its hold up to 6.8 ps better at FF than the
-block's own timing does, under the 8 ps hold uncertainty of ``pclk``; it should keep that uncertainty or time
-the port flat.
+decode logic to several registers. On the release 1.4 layout the comparison fails on one port, ``apb_pwdata[4]``:
+the model's setup arc is 20.13 ps pessimistic at SS, against the 20 ps tolerance of ``pclk``. Every APB input's
+setup arc is pessimistic there (+5.7 to +20.1 ps at SS, +3.3 to +8.2 ps at FF) and every hold arc optimistic (up
+to 8.7 ps at SS and 6.7 ps at FF); on release 1.3 the miss was ``apb_paddr[3]``'s setup arc, 21.34 ps, whose net
+is long (15.5 fF, with 105 ps of slew at SS behind the BUFx2 driver). The cause inside the model was not found. A
+top that times the APB inputs from the model reads their hold up to 6.7 ps better at FF than the block's own
+timing does, under the 8 ps hold uncertainty of ``pclk``; it should keep that uncertainty or time the ports flat.
 
-Model minus block on the release 1.3 layout, smallest to largest over the group's ports (ps):
+Model minus block on the release 1.4 layout, smallest to largest over the group's ports (ps):
 
 =============  =====  ==============  ==============  ==============  ==============
 Ports          Check  func SS         func FF         shift SS        shift FF
 =============  =====  ==============  ==============  ==============  ==============
-input stream   setup  -0.1 to -0.0    -0.2 to -0.1    -0.1 to -0.0    -0.2 to -0.1
-input stream   hold   +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2    +0.1 to +0.2
-stream ready   max    +0.6 to +0.6    +0.4 to +0.4    +0.6 to +0.6    +0.4 to +0.4
-stream ready   min    -0.4 to -0.4    +0.1 to +0.1    -0.4 to -0.4    +0.1 to +0.1
-output stream  max    +0.4 to +0.5    +0.3 to +0.5    +0.4 to +0.5    +0.3 to +0.5
-output stream  min    -0.2 to -0.1    -0.1 to +0.2    -0.2 to -0.1    -0.1 to +0.2
-output ready   setup  +0.0 to +0.0    -0.2 to -0.2    -1.1 to -1.1    -0.4 to -0.4
-output ready   hold   +0.1 to +0.1    +0.2 to +0.2    -0.1 to -0.1    +0.2 to +0.2
-APB inputs     setup  -0.1 to +21.3   -0.1 to +8.4    -0.1 to +21.3   -0.1 to +8.4
-APB inputs     hold   -8.9 to +0.1    -6.8 to +0.2    -8.9 to +0.1    -6.8 to +0.2
-APB outputs    max    -0.2 to +0.5    +0.0 to +0.3    -0.2 to +0.5    +0.1 to +0.3
-APB outputs    min    -0.4 to +0.1    +0.0 to +0.2    -0.4 to +0.1    +0.0 to +0.2
-resets         setup  +0.5 to +5.5    +0.8 to +4.0    none            none
-resets         hold   -4.0 to -0.4    -3.2 to -0.4    none            none
-test           setup  -0.1 to +0.4    -0.2 to +0.2    -0.1 to +0.4    -0.2 to +0.2
-test           hold   -0.4 to +0.2    -0.2 to +0.2    -0.4 to +0.2    -0.2 to +0.2
-test           max    none            none            +0.2 to +0.9    +0.1 to +0.6
-test           min    none            none            -0.3 to +0.6    +0.0 to +0.3
+input stream   setup  -0.1 to +0.3    -0.2 to +0.5    -0.1 to +0.1    -0.2 to +0.4
+input stream   hold   -0.2 to +0.1    -0.3 to +0.2    -0.2 to +0.1    -0.3 to +0.2
+stream ready   max    +0.5 to +0.5    +0.4 to +0.4    +0.5 to +0.5    +0.4 to +0.4
+stream ready   min    -0.1 to -0.1    +0.0 to +0.0    -0.1 to -0.1    +0.0 to +0.0
+output stream  max    +0.4 to +0.6    +0.3 to +0.6    +0.4 to +0.6    +0.3 to +0.6
+output stream  min    -0.0 to +0.1    -0.1 to +0.2    -0.0 to +0.1    -0.1 to +0.2
+output ready   setup  -0.1 to -0.1    +0.1 to +0.1    -0.1 to -0.1    +0.1 to +0.1
+output ready   hold   +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1    +0.1 to +0.1
+APB inputs     setup  +5.7 to +20.1   +3.3 to +8.2    +5.7 to +20.1   +3.3 to +8.2
+APB inputs     hold   -8.7 to -1.8    -6.7 to -1.8    -8.7 to -1.8    -6.7 to -1.8
+APB outputs    max    -0.4 to +0.6    -0.2 to +0.4    -0.2 to +0.6    -0.0 to +0.4
+APB outputs    min    -0.5 to +0.2    +0.0 to +0.2    -0.3 to +0.3    +0.0 to +0.3
+resets         setup  +0.5 to +5.9    +0.8 to +5.2    none            none
+resets         hold   -4.9 to -0.3    -4.1 to -0.3    none            none
+test           setup  -0.0 to +0.3    -0.1 to +0.3    -0.0 to +0.3    -0.1 to +0.3
+test           hold   -0.2 to +0.2    -0.3 to +0.2    -0.2 to +0.2    -0.3 to +0.2
+test           max    none            none            +0.3 to +0.8    +0.3 to +0.7
+test           min    none            none            -0.1 to +0.6    +0.1 to +0.3
 =============  =====  ==============  ==============  ==============  ==============
 
 "none" marks ports that the mode holds constant (scan outputs in func, resets in shift).
@@ -450,22 +452,23 @@ test           min    none            none            -0.3 to +0.6    +0.0 to +0
 Open items and estimates
 ------------------------
 
-- The release 1.3 run passed sign-off on the release layout in both modes, with +14.6 ps of setup at SS and
-  +6.3 ps of hold at FF at the worst, and no ECO cell on the stream. The tree meets the skew (19.9 ps at SS,
-  27.2 ps at FF, against 30) and the mean (270.3 ps, against 275), but not the cross-corner range (24.0 ps
-  against 18); 11 SRAMs are clocked 0.5 to 27.2 ps ahead against 30 to 50 ps, and the layout has 3,783 hold
+- The release 1.4 run passed sign-off on the release layout in both modes, with +12.5 ps of setup at SS and
+  +10.1 ps of hold at FF at the worst, and no ECO cell on the stream. The tree meets the skew (25.7 ps at SS,
+  21.0 ps at FF, against 30) and the mean (270.1 ps, against 275), but not the cross-corner range (25.3 ps
+  against 18); 10 SRAMs are clocked 8.2 to 30.0 ps ahead against 30 to 50 ps, and the layout has 4,724 hold
   delay cells against 1,946. Sign-off's own clock, port skew, clock slew and hold checks pass.
-- The mean clock arrival moved by 4.4 ps at FF from release 1.2 (191.7 to 187.3 ps), so a top balanced to
-  release 1.2 must re-balance; release 1.2's was within 3 ps of release 1.1.1's (section "Clocks").
-- The timing model's ``apb_paddr[3]`` arcs differ from the block's own timing beyond the comparison's tolerance
-  (section "Views and how to rebuild them").
-- IR drop passes sign-off's 2.4% on both rails with about half of it to spare, also as a share of 0.63 V
+- The mean clock arrival is release 1.3's within 0.2 ps; it moved by 4.4 ps at FF from release 1.2 (191.7 to
+  187.3 ps), so a top balanced to release 1.2 must re-balance; release 1.2's was within 3 ps of release 1.1.1's
+  (section "Clocks").
+- The timing model's ``apb_pwdata[4]`` setup arc differs from the block's own timing beyond the comparison's
+  tolerance, and every APB input's arcs lean the same way (section "Views and how to rebuild them").
+- IR drop passes sign-off's 2.4% on both rails with about a quarter of it to spare, also as a share of 0.63 V
   (section "Static IR drop"). Power and IR are estimates because the SRAM views are typical only and their power
   is the specification's figure.
 - The layout has no supply pins of its own. The abstract makes them from the M8 and M9 straps, and no top has
   been checked against it yet.
-- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.3 layout passed the release run's
-  draw, as release 1.2's did; release 1.1's passed four further seeds (run record of release 1.1), and no further
-  seed was drawn on release 1.2 or 1.3.
+- Sign-off's DRC deck runs on 200 of the die's 999 windows a draw. The release 1.4 layout passed the release run's
+  draw, as releases 1.2 and 1.3 did; release 1.1's passed four further seeds (run record of release 1.1), and no
+  further seed was drawn on releases 1.2 to 1.4.
 - Capture with ``test_mode`` at 1 and ``scan_en`` at 0 is not timed as a mode of its own. Only the functional mode
   and scan shift are.

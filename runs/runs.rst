@@ -1,23 +1,25 @@
 Runs
 ====
 
-One row for each run of the layout flow that decided something. Setup slack is at SS (0.63 V, 100 C), hold at
-FF, both with 5% OCV and the specification's uncertainty. Cells count standard cells without taps and fill.
-Two dots mean the stage was not reached or the figure was not read. The flow's hold figures of runs 3 to 11
-include 5 ps of extra margin that its constraints gave the stream inputs. Rows marked sign-off are the
-sign-off command's own figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14
-after its ECO, and the release row is the whole sign-off run with the release bars from a clean checkout.
-Runs B1 to B15 build the band clock tree on the same placement; B3 is a whole sign-off run in the project's
-checkout, and B4 to B8 and B12 to B15 are sign-off's timing run on each layout (B4, B6 to B8 and B12 to B14 with
-its IR check too). The release 1.1 and 1.1.1 rows are whole sign-off runs with the release bars on B7's flow,
-each rebuilt in a clean checkout. Run P1 is the power recovery stage on B7's layout after the ECO, with
-sign-off's timing run on it. Run W1 has release 1.2's power grid on release 1.1.1's RTL, and G1 to G9 the gated
-RTL with the band tree's balance settings of each run. W1 is sign-off's timing of its layout after the stream ECO,
-G1 and G8 that of the layout before the ECO, and G9's first row is sign-off's record run on its final layout. The release 1.2 row is the whole
-sign-off run with the release bars on G9's flow, rebuilt in a clean checkout. Runs C1 to C14 build release 1.3's
-tree with like stages; C3 and C7 are sign-off's timing run on their layouts before the ECO, and C12's and C14's rows
-are sign-off's record run on their final layouts. The release 1.3 row is the whole sign-off run with the release
-bars on C14's flow (commit 9c6a682), rebuilt in a clean checkout.
+One row for each run of the layout flow that decided something. Setup slack is at SS (0.63 V, 100 C), hold at FF,
+both with 5% OCV and the specification's uncertainty. Cells count standard cells without taps and fill. Two dots
+mean the stage was not reached or the figure was not read. The flow's hold figures of runs 3 to 11 include 5 ps of
+extra margin that its constraints gave the stream inputs. Rows marked sign-off are the sign-off command's own
+figures on a copy of that run's layout; the others are the flow's. Run 14e is run 14 after its ECO, and the
+release row is the whole sign-off run with the release bars from a clean checkout. Runs B1 to B15 build the band
+clock tree on the same placement; B3 is a whole sign-off run in the project's checkout, and B4 to B8 and B12 to
+B15 are sign-off's timing run on each layout (B4, B6 to B8 and B12 to B14 with its IR check too). The release 1.1
+and 1.1.1 rows are whole sign-off runs with the release bars on B7's flow, each rebuilt in a clean checkout. Run
+P1 is the power recovery stage on B7's layout after the ECO, with sign-off's timing run on it. Run W1 has release
+1.2's power grid on release 1.1.1's RTL, and G1 to G9 the gated RTL with the band tree's balance settings of each
+run. W1 is sign-off's timing of its layout after the stream ECO, G1 and G8 that of the layout before the ECO, and
+G9's first row is sign-off's record run on its final layout. The release 1.2 row is the whole sign-off run with
+the release bars on G9's flow, rebuilt in a clean checkout. Runs C1 to C14 build release 1.3's tree with like
+stages; C3 and C7 are sign-off's timing run on their layouts before the ECO, and C12's and C14's rows are
+sign-off's record run on their final layouts. The release 1.3 row is the whole sign-off run with the release bars
+on C14's flow (commit 9c6a682), rebuilt in a clean checkout. Run F1 builds release 1.4's RTL from synthesis with
+release 1.3's flow; its first row is sign-off's record run on its final layout, and the release 1.4 row the whole
+sign-off run with the release bars on F1's flow (commit c3bc678), rebuilt in a clean checkout.
 
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
 Run  Record                                Stage reached   WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cells     Core area
@@ -75,4 +77,6 @@ C7   `018_release_1_3.rst`                 sign-off        +16.0     0         -
 C12  `018_release_1_3.rst`                 sign-off        +11.3     0         +5.3      ..        ..     ..        94,999
 C14  `018_release_1_3.rst`                 sign-off        +14.6     0         +6.3      ..        ..     ..        94,999
 C14  `018_release_1_3.rst`                 release 1.3     +14.6     0         +6.3      ..        0      99,208    94,999
+F1   `019_release_1_4.rst`                 sign-off        +12.5     0         +10.1     ..        ..     ..        94,999
+F1   `019_release_1_4.rst`                 release 1.4     +12.5     0         +10.1     ..        0      98,869    94,999
 ===  ====================================  ==============  ========  ========  ========  ========  =====  ========  ===========
